@@ -1,0 +1,221 @@
+.. ============================================================================
+.. interface.rst  Ports, words and registers of Hati-SVT
+.. ============================================================================
+
+==========================
+Hati-SVT interface
+==========================
+
+1 Ports
+=======
+
+Hati-SVT has one core clock, one divided AXI clock and two reset pins. Every
+port group sits on one die edge. The following table lists the top-level
+ports of ``hati_svt``.
+
+================== ====== ===== =========== ===== =====================================
+Port               Dir    Width Clock       Edge  Function
+================== ====== ===== =========== ===== =====================================
+clk                in     1     n/a         south core clock, 1.0 GHz (scan clock in shift mode)
+rst_n              in     1     async       south core reset, asserted low
+axi_rst_n          in     1     async       south AXI reset, asserted low
+axi_clk_out        out    1     n/a         south forwarded AXI clock, 500 MHz
+s_axi_awaddr       in     12    axi_clk     south write address
+s_axi_awvalid      in     1     axi_clk     south write address valid
+s_axi_awready      out    1     axi_clk     south write address ready
+s_axi_wdata        in     32    axi_clk     south write data
+s_axi_wstrb        in     4     axi_clk     south write byte strobes
+s_axi_wvalid       in     1     axi_clk     south write data valid
+s_axi_wready       out    1     axi_clk     south write data ready
+s_axi_bresp        out    2     axi_clk     south write response, always OKAY
+s_axi_bvalid       out    1     axi_clk     south write response valid
+s_axi_bready       in     1     axi_clk     south write response ready
+s_axi_araddr       in     12    axi_clk     south read address
+s_axi_arvalid      in     1     axi_clk     south read address valid
+s_axi_arready      out    1     axi_clk     south read address ready
+s_axi_rdata        out    32    axi_clk     south read data
+s_axi_rresp        out    2     axi_clk     south read response, always OKAY
+s_axi_rvalid       out    1     axi_clk     south read data valid
+s_axi_rready       in     1     axi_clk     south read data ready
+dec_valid          in     1     clk         west  tone valid
+dec_ready          out    1     clk         west  tone ready
+dec_data           in     168   clk         west  tone word (section 2)
+pre_valid          out    1     clk         east  vector valid
+pre_ready          in     1     clk         east  vector ready
+pre_data           out    112   clk         east  vector word (section 3)
+scan_en            in     1     scan_clk    north scan shift enable
+scan_mode          in     1     n/a         north test mode, holds every clock gate open
+scan_in            in     156   scan_clk    north scan chain inputs
+scan_out           out    156   scan_clk    north scan chain outputs, low outside scan_mode
+================== ====== ===== =========== ===== =====================================
+
+The AXI4-Lite port has no protection signals. The AXI clock is the core clock
+divided by two inside the block, and ``axi_clk_out`` carries it to the master.
+The ``s_axi_*`` ports are timed against ``axi_clk_out``. Scan chains
+:math:`18p` to :math:`18p+17` run through partition ``u_part<p>``, and chains
+144 to 155 through the top's own registers.
+
+Both streams use a valid/ready handshake. A transfer takes place on a rising
+edge of ``clk`` at which valid and ready are both high. Valid, once asserted by
+the block, is held with its data until the transfer. The decoder may present
+a tone at most once every three cycles on average, and the block may hold
+``dec_ready`` low at any time.
+
+2 Ingress word
+==============
+
+The decoder sends one tone per transfer. Samples and constellation points are
+signed fractions with 11 fraction bits (1.0 is not representable, 0.5 is
+``0x400``). The following table gives the fields of ``dec_data``.
+
+=========== ============ ===========================================
+Bits        Field        Meaning
+=========== ============ ===========================================
+11:0        y0_i         received sample, antenna 0, in-phase
+23:12       y0_q         received sample, antenna 0, quadrature
+47:24       y1           antenna 1, I in 35:24, Q in 47:36
+71:48       y2           antenna 2, I in 59:48, Q in 71:60
+95:72       y3           antenna 3, I in 83:72, Q in 95:84
+107:96      xa_i         re-encoded point of slot a, in-phase
+119:108     xa_q         re-encoded point of slot a, quadrature
+131:120     xb_i         re-encoded point of slot b, in-phase
+143:132     xb_q         re-encoded point of slot b, quadrature
+146:144     sta_a        station of slot a
+147         sta_a_valid  slot a carries a station
+150:148     sta_b        station of slot b
+151         sta_b_valid  slot b carries a station
+163:152     tone         tone index, 0 to 3983 in a 320 MHz symbol
+167:164     segment      20 MHz segment of the tone, 0 to 15
+=========== ============ ===========================================
+
+The group of a tone is ``tone[11:4]`` and its position in the group is
+``tone[3:0]``. Position 15 is the group's last tone. The decoder must keep a
+group's station pair constant over its 16 tones and send them in order.
+
+3 Egress word
+=============
+
+Each transfer on the precoder port carries one refreshed steering vector. The
+vector components are signed fractions with 11 fraction bits, and the precoder
+applies them as they are, without conjugation. The following table gives the
+fields of ``pre_data``.
+
+=========== ========= ==============================================
+Bits        Field     Meaning
+=========== ========= ==============================================
+11:0        v0_i      antenna 0, in-phase
+23:12       v0_q      antenna 0, quadrature
+47:24       v1        antenna 1, I in 35:24, Q in 47:36
+71:48       v2        antenna 2
+95:72       v3        antenna 3
+98:96       station   station of the vector
+106:99      group     group, 0 to 255
+111:107     age       refreshes of the entry, saturated at 31
+=========== ========= ==============================================
+
+4 Registers
+===========
+
+The registers are 32 bits wide at word addresses. Address bits 1:0 are
+ignored. Unused bits read as zero, and an address not listed reads as zero and
+ignores writes. Every response is OKAY. Byte strobes are honoured on every
+writable register. The following table lists the registers.
+
+====== =========== ==== ========= ============================================
+Offset Name        Type Reset     Function
+====== =========== ==== ========= ============================================
+0x000  CTRL        RW   0         bit 0: enable
+0x004  MU          RW   0x40      bits 7:0: NLMS step, value/256
+0x008  FLUSH       W    0         bits 7:0: station mask; a write flushes those stations
+0x00C  STATUS      RO   0         bit 0: busy, bit 1: core in reset
+0x010  TONES       RO   0         tones forwarded to the partitions
+0x014  GROUPS      RO   0         groups closed by their last tone
+0x018  VECTORS     RO   0         vectors sent on the precoder port
+0x01C  DROPPED     RO   0         tones discarded or left out
+0x020  CONFLICTS   RO   0         tones whose two slots name one station
+0x024  ABORTS      RO   0         groups aborted
+0x028  FLOORS      RO   0         station refreshes that hit the floor
+0x100  CAL         RW   see text  calibration, 16 segments by 4 antennas
+====== =========== ==== ========= ============================================
+
+The calibration word of segment ``s`` and antenna ``k`` is at
+``0x100 + 16 s + 4 k``. Bits 11:0 hold the in-phase part and bits 27:16 the
+quadrature part, each a signed fraction with 10 fraction bits. Every word
+resets to 1 + 0j (``0x0000_0400``). Software writes a segment's four words in
+antenna order. Writes to antennas 0 to 2 go to a staging register, and the
+write to antenna 3 copies the staged words and itself into the table in one
+cycle. A read returns the table, never the staging register.
+
+The counters are 32 bits wide, wrap, and count in the core clock domain. They
+are cleared by the core reset and read as zero while it is asserted. The
+busy bit is set while a tone, group or vector is held anywhere in the core.
+
+A write to FLUSH clears every entry of the stations in its mask, in all 32
+local groups of every partition. CTRL, MU and the calibration table are
+sampled by the core as they are used, so a change takes effect at the next
+tone, group or refresh that reads it.
+
+5 Collisions and order
+======================
+
+Where requests can meet on one address or resource, the outcome is as the
+following table gives.
+
+=========================================== =================================================
+Case                                        Outcome
+=========================================== =================================================
+AXI read and write to one address accepted  The read returns the value from before the write.
+in one cycle
+Write address and write data                Both are accepted in one cycle, once both are
+                                            valid and no write response is pending.
+Calibration write while groups are in       A group uses the complete old or the complete
+flight                                      new set of its segment, whichever the table held
+                                            when its last tone passed the distributor.
+Flush against an open group                 A flushed station's slot writes nothing back and
+                                            sends no vector. Its entries stay invalid.
+Flush after a group's write-back            The vector already written is still sent.
+Both slots of a tone name one station       Slot b is ignored for that tone and the tone is
+                                            counted as a conflict.
+A tone names a station outside the group's  The tone is left out of the gradient and the
+pair                                        power, and counted as dropped.
+A tone of another local group, or with      The open group is aborted and counted. It writes
+``tone[3:0]`` not above the previous tone   nothing and sends no vector. The tone opens a
+of the open group                           new group.
+Enable cleared while groups are open        Every open group whose refresh has not started is
+                                            aborted. Tones accepted while the enable is low
+                                            are discarded and counted as dropped.
+Egress under backpressure                   Vectors of one partition leave in the order of
+                                            their groups, slot a before slot b. The order
+                                            between partitions is free. No vector is lost or
+                                            repeated.
+MU written during a group                   The refresh uses the value read when it starts.
+=========================================== =================================================
+
+A group that straddles a resource-unit edge, so that its stations change
+inside the group, updates only the pair fixed by its first tone that names a
+valid station. This is a known limitation of the tracker.
+
+6 Resets
+========
+
+Each reset pin is sampled by the core clock through five register stages, on
+assertion and on release, so both edges are synchronous inside. The minimum
+low time of each pin is 4 cycles of ``clk``. The following table gives what
+each reset does on its own.
+
+========== ====================================================================
+Reset      Effect
+========== ====================================================================
+rst_n      Clears the pipelines, tone queues, credits, valid bits and counters.
+           Aborts every open group. Holds ``dec_ready`` and ``pre_valid`` low.
+           AXI registers and the calibration table keep their values.
+axi_rst_n  Returns CTRL, MU and the calibration table to their reset values,
+           which clears the enable and aborts open groups. Holds
+           ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low and
+           drops any response not yet taken. The core keeps running.
+========== ====================================================================
+
+No port accepts a transfer while the logic behind it is in reset. The AXI
+clock keeps running during a reset of either domain alone. While both resets
+are asserted it stops low, and it restarts two core cycles before either
+domain leaves reset, so every AXI register sees an ``axi_clk`` edge in reset.

@@ -1,0 +1,313 @@
+.. ============================================================================
+.. specification.rst  Hati-SVT specification, floorplan and clocking
+.. ============================================================================
+
+===========================
+Hati-SVT specification
+===========================
+
+1 Design
+========
+
+Hati-SVT keeps the downlink steering vectors of a 4x4, 320 MHz Wi-Fi 7 radio
+current from uplink traffic, between explicit soundings. It is one block in
+ASAP7 at 1.0 GHz. Eight identical hardened partitions (``svt_part``, instances
+``u_part0`` to ``u_part7``) stand around a strip of top logic
+(``hati_svt``). Each partition holds three SRAMs, so the block places 24.
+
+For every tone the decoder sends the four received samples ``y[k]`` and the
+re-encoded points ``x_a`` and ``x_b`` of up to two MU-MIMO stations, one
+spatial stream each. Per station and 16-tone group the tracker keeps a channel
+column ``h_s`` of four complex entries. For each tone a partition forms the
+error ``e = y - h_a x_a - h_b x_b`` and accumulates the gradient
+``g_s += e conj(x_s)`` and the input power ``p_s += |x_s|^2``. After the
+group's last tone it writes back ``h_s += mu g_s / (p_s + delta)``, applies
+the calibration of the group's 20 MHz segment and advances the station's
+steering vector by one power-iteration step on the downlink channel
+``h_dl[k] = conj(c[seg][k] h_s[k])``, that is ``u = h_dl (h_dl^H v)`` and
+``v = u / |u|``. The vector is sent to the precoder, which applies it without
+conjugation. Section 4 defines every step to the bit, and the reference model
+(``model/``) follows it.
+
+The ports, words, registers and the outcome of colliding requests are given in
+the interface document. This document covers how the block produces them.
+
+2 Tone distribution
+===================
+
+2.1 Deal
+--------
+
+A 320 MHz symbol has 3,984 tones, or 249 groups. Group ``g = tone[11:4]`` is
+stored as local group ``l = g div 8`` in partition
+
+    ``p = (g + g div 8) mod 8``.
+
+The deal is round-robin within every block of eight groups, and its first
+partition advances by one from block to block. A partition's successive groups
+are therefore at least seven groups (336 cycles at the maximum rate) apart,
+also across the end of a symbol, where plain ``g mod 8`` would give group 248
+and the next symbol's group 0 to one partition back to back. The egress
+restores ``g = 8 l + ((p - l) mod 8)``. A partition holds 8 stations by 32
+local groups, 256 entries, at address ``{station[2:0], l[4:0]}``.
+
+2.2 Distributor
+---------------
+
+``svt_ingress`` registers the decoder port, decodes the group, and sends the
+tone to its partition with the following fields of ``ti_data``.
+
+=========== ============ ================================================
+Bits        Field        Meaning
+=========== ============ ================================================
+95:0        y            as ``dec_data[95:0]``
+119:96      x_a          as ``dec_data[119:96]``
+143:120     x_b          as ``dec_data[143:120]``
+151:144     stations     as ``dec_data[151:144]``
+156:152     local group  ``tone[11:7]``
+157         last         ``tone[3:0] == 15``
+158         restart      see below
+=========== ============ ================================================
+
+With the last tone it sends ``ti_cal``, the four coefficients of the tone's
+segment, antenna 0 in bits 23:0 (I in 11:0, Q in 23:12) up to antenna 3 in
+bits 95:72.
+
+The distributor keeps, for each partition, the local group and position of
+the last tone that it sent, and whether that tone closed its group. It sets
+``restart`` when a tone has the same local group as an open group of its
+partition and a position not above that group's previous tone. The restart
+aborts the open group before the tone is used, so a cut-off group is never
+merged with the same group of the next packet.
+
+Each partition has an 8-entry tone queue. The distributor holds one credit
+counter per partition, starts it at 8, spends one credit for each tone sent and
+gets one back for each ``ti_credit`` pulse. A tone waits at the port register
+while its partition has no credit. The distributor also sends no last tone to
+a partition while an earlier last tone is still in that partition's queue,
+because the partition holds one calibration set at a time. In normal traffic
+neither wait occurs.
+
+While the enable is low, tones are accepted and discarded, and each counts as
+dropped. The tone bus passes one register stage (``svt_strip_stage``) at the
+centre of each column on its way to the column's two partitions.
+
+3 Partition
+===========
+
+3.1 Groups
+----------
+
+A partition works on one group at a time, in the order in which its tones
+arrive. Tones are taken from the queue in order, and each is handled as
+follows.
+
+1. When both slots of the tone carry the same valid station, slot b is
+   cleared and the tone is counted as a conflict.
+2. When the tone has the restart flag, or a local group other than the open
+   group's, the open group is aborted and counted. An aborted group writes
+   nothing back and sends no vector. The tone then opens a new group.
+3. The group's station pair is fixed by its first tone in which a slot carries
+   a valid station. Slot a takes that tone's slot a (if valid) and slot b its
+   slot b (if valid). A slot without a station stays inactive for the group.
+4. A tone is left out of the gradient and the power, and counted as dropped,
+   when one of its valid slots names a station other than the group's station
+   in that slot, or names a station in a slot that the group has inactive.
+   Otherwise the tone is used, with ``x_s`` of a slot without a valid station
+   taken as zero.
+5. The tone with ``last`` set closes the group, whether it is used or not, and
+   the group is counted. Its active slots are then refreshed (section 4.3).
+
+When the enable is low, the open group is aborted unless its refresh has
+started, and every tone taken from the queue is dropped and counted.
+
+A group reads both stations' ``h`` and ``v`` from the SRAMs once its pair is
+fixed, and writes all three words of each refreshed station back after the
+refresh. The next group's reads wait for the previous group's write-back, so a
+read never sees an entry that is still being refreshed. Entry validity is held
+in 256 flip-flops, so that reset and flush need no SRAM walk and no read
+returns power-up contents. An invalid entry reads as ``h = 0`` and age 0, and
+has no stored ``v``.
+
+A flush clears the valid bits of every entry of the stations in its mask. When
+it hits a station of the open group, that slot is marked. A marked slot writes
+nothing back and sends no vector, so a flushed entry never becomes valid again
+from old data.
+
+3.2 Output
+----------
+
+A refreshed slot that did not hit the floor sends one vector, slot a before
+slot b. The partition's two-entry output buffer holds vectors while the egress
+is busy, and the refresh waits for a free entry. The top merges the two
+partitions of each column in a skid buffer at the column centre, and
+``svt_egress`` takes the four columns round-robin and adds the partition
+number.
+
+4 Arithmetic
+============
+
+4.1 Formats
+-----------
+
+Every value is a two's-complement integer. A value ``Qm.n`` has ``m`` integer
+bits (sign included) and ``n`` fraction bits. ``a >> s`` is an arithmetic shift
+to the right, which rounds towards minus infinity. ``sat_W(a)`` clamps ``a`` to
+the range of a ``W``-bit signed integer. ``clrsb_W(a)`` is the number of bits
+below the sign bit of the ``W``-bit value ``a`` that equal the sign bit (``W-1``
+for 0 and for -1). For a complex vector ``z``, the block shift
+``L(z) = min clrsb_W`` over the real and imaginary parts of all its elements.
+``A * B`` is the complex product, and ``A * conj(B)`` the product with ``B``
+conjugated, each computed exactly.
+
+The formats are given in the following table.
+
+================ ======== ================ =====================================
+Quantity         Width    Format           Note
+================ ======== ================ =====================================
+``y[k]``, ``x_s`` 12 + 12 Q1.11           from the ingress word
+``h_s[k]``       24 + 24  Q3.21            SRAM: high 16 bits in the 256x128,
+                                           low 8 in the 256x64
+``H[k]``         16 + 16  Q3.13            ``h >> 8``, the multiplier operand
+``c[k]``         12 + 12  Q2.10            calibration
+``v[k]``         15 + 15  Q1.14            stored steering vector
+age              8        unsigned         stored with ``v``
+``g_s[k]``       34 + 34  integer, /2^24   gradient accumulator
+``p_s``          28       unsigned, /2^22  power accumulator
+``mu``           8        unsigned, /2^8   MU register
+================ ======== ================ =====================================
+
+The 256x128 channel word holds the high 16 bits of ``h[k]`` I and Q at bits
+``32k+15:32k`` and ``32k+31:32k+16``. The 256x64 word holds the low 8 bits at
+``16k+7:16k`` and ``16k+15:16k+8``. The vector word holds ``v[k]`` I at
+``30k+14:30k``, Q at ``30k+29:30k+15`` and the age at 127:120.
+
+4.2 Tone
+--------
+
+For a used tone, with ``H_a`` and ``H_b`` from the entries read for the group:
+
+=================================================== ==========================
+Step                                                Width
+=================================================== ==========================
+``P[k] = H_a[k] * x_a + H_b[k] * x_b``              30 bits, /2^24
+``E[k] = sat_16(((y[k] << 13) - P[k]) >> 11)``      16 bits, Q3.13
+``g_s[k] += E[k] * conj(x_s)``                      34 bits, /2^24
+``p_s += x_s.i^2 + x_s.q^2``                        28 bits, /2^22
+=================================================== ==========================
+
+The accumulators start at zero when the group opens and cannot overflow over
+16 tones.
+
+4.3 Refresh
+-----------
+
+Each active slot that is not marked as flushed is refreshed in the following
+steps. ``h`` is the entry read for the group and ``v``, age and valid its
+stored vector, age and validity.
+
+NLMS step:
+
+1. ``q = p + 2^14`` (delta is 2^-8), ``z = clz_28(q)``,
+   ``qn = (q << z) >> 16``, which lies in [2^11, 2^12).
+2. ``r = floor(2^23 / qn)`` and ``w = mu r`` (20 bits).
+3. ``lw = clz_20(w)`` and ``W = (w << lw) >> 9``, or ``W = 0`` and ``lw = 20``
+   when ``w = 0``.
+4. ``Lg = L_34(g)`` and ``G[k] = (g[k] << Lg) >> 18`` (16 bits).
+5. ``D[k] = G[k] * (W + 0j)``, ``sh = lw + Lg + 1 - z``, and
+   ``d[k] = D[k] >> sh`` for ``sh >= 0``, else ``D[k] << -sh``.
+6. ``h'[k] = sat_24(h[k] + d[k])``, written back.
+
+Calibration and power step:
+
+7. ``HD[k] = conj((h'[k] >> 8) * c[k])`` (29 bits), ``Lh = L_29(HD)``,
+   ``D16[k] = (HD[k] << Lh) >> 13``.
+8. Start vector ``V[k] = v[k] >> 3`` for a valid entry, else
+   ``V[k] = D16[k] >> 4`` (12 bits).
+9. ``t = sum_k D16[k] * conj(V[k])`` (31 bits) and ``s = conj(t)``, which is
+   ``h_dl^H v`` up to scale. ``Ls = L_31(s)``, ``S = (s << Ls) >> 19``
+   (12 bits).
+10. Floor: when ``t = 0`` or ``Lh + Ls > 40``, the step stops here. The entry
+    is written with ``h'``, ``v = D16 >> 1`` and valid set, no vector is sent,
+    and the event is counted.
+11. ``u[k] = D16[k] * S`` (29 bits), ``Lu = L_29(u)``,
+    ``U[k] = (u[k] << Lu) >> 13`` (16 bits).
+12. ``n = sum_k (U[k].i (U[k].i >> 4) + U[k].q (U[k].q >> 4))``, the real
+    part of ``U * conj(U >> 4)`` (31 bits, at least 2^24).
+13. ``j = max(0, (bitlen(n) - 23) >> 1)``, ``m = n >> 2j``, which lies in
+    [2^22, 2^24), ``sq = isqrt(m)`` and ``rs = floor((2^22 - 1) / sq)``,
+    which lies in [1024, 2047].
+14. ``v'[k] = sat_15((U[k] * (rs + 0j)) >> (10 + j))``, written back with
+    valid set, and ``v'[k] >> 3`` is sent.
+
+The age written back is 1 for an entry that was invalid, else the stored age
+plus one, saturated at 255. The vector carries the new age saturated at 31.
+
+Every product above has a 16-bit first operand and a 12-bit second operand, so
+that the refresh runs on the partition's shared complex multipliers
+(``part_cmul``). The tone step uses 16 of them per tone, and ``p_s`` uses the
+MAC's own squarers. The reciprocal and square root of steps 2 and 13 are
+restoring digit recurrences, exact to the floor.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks and modes are named as follows in every constraint and limits file.
+
+=========== ====== ======== =================================================
+Clock       Mode   Period   Source
+=========== ====== ======== =================================================
+clk         func   1.0 ns   port ``clk``
+axi_clk     func   2.0 ns   divide-by-2 register, generated clock after it
+axi_clk_out func   2.0 ns   generated clock on the output port
+scan_clk    shift  10 ns    port ``clk``
+=========== ====== ======== =================================================
+
+``clk`` and ``axi_clk`` are synchronous, and paths between them are timed as
+single-cycle paths with no synchronizer. Uncertainty is 30 ps for setup and
+8 ps for hold, with 5% OCV derates. In ``shift`` mode ``scan_mode`` and
+``scan_en`` are high, the AXI domain takes ``clk`` through the scan clock mux
+and every clock gate is open.
+
+Each reset pin is sampled as data by ``clk`` through five stages, with no
+asynchronous clear, so assertion and release are both synchronous and a
+metastable first stage never reaches a register or the divider. The divider
+is held low while the third stages of both synchronizers are asserted. It
+therefore restarts two cycles before either domain leaves reset, every AXI
+register sees an ``axi_clk`` edge in reset, and a reset of one domain alone
+never stops the other's clock. The AXI domain samples its fifth stage as a
+single-cycle path from ``clk``. The core reset reaches the partitions through
+two more register stages, and the distributor and egress use a copy delayed
+alike, so both levels leave reset in the same cycle. Every register but the
+ten synchronizer flip-flops has a synchronous reset and is a scan flip-flop.
+
+The minimum low time of each reset pin is 4 cycles of ``clk``. One cycle can
+be lost where the first stage samples the edge, and the remaining three hold
+the synchronized reset over at least one rising edge of ``axi_clk``, whose
+period is two cycles, including the edge that follows the divider's restart
+after a joint reset. The core's registers need one edge in reset, and the
+partition pipeline delays the reset without shortening it.
+
+6 Pipeline and latency
+======================
+
+Ingress carries at most one tone every 3 cycles. With ``NUM_CMUL = 4`` the
+partition takes 4 cycles a tone, so a group's last tone waits behind up to 15
+cycles of queued work. The following budget runs from the last tone's transfer
+at ``dec_`` to the last vector's transfer at ``pre_``. It must hold with no
+contention, at the end of a symbol and across two back-to-back symbols.
+
+=========================================================== ======
+Segment                                                     Cycles
+=========================================================== ======
+port register, distributor, strip stage, partition input    5
+queue wait behind the group's earlier tones                 15
+per-tone MAC pipeline                                       7
+refresh of two stations                                     36
+second vector behind the first on one port                  1
+partition output, strip merge, arbiter, port register       5
+total, against 72                                           69
+=========================================================== ======
+
+A symbol takes 3,984 x 3 = 11,952 cycles at ingress, and its last vector
+leaves about 70 cycles later, against 13,600.
