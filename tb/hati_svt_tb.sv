@@ -1,0 +1,1321 @@
+// ============================================================================
+// hati_svt_tb.sv  Self-checking testbench of Hati-SVT
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module hati_svt_tb;
+
+  // ==========================================================================
+  // Sizes and limits
+  // ==========================================================================
+
+  localparam int STIM_DEPTH         = 65536;
+  localparam int EXPECT_DEPTH       = 16384;
+  localparam int PARTITIONS         = 8;
+  localparam int GROUPS             = 256;
+  localparam int SYMBOLS            = 16;
+  localparam int ERROR_LIMIT        = 8;
+
+  localparam int RESET_MIN_CYCLES   = 4;
+  localparam int INIT_RESET_CYCLES  = 10;
+  localparam int AXI_SETTLE_CYCLES  = 20;
+  // Long stalls fill the output buffers, the column skids, the tone queues
+  // and the credits, which short random stalls never do.
+  localparam int BACKPRESSURE_PERIOD = 512;
+  localparam int BACKPRESSURE_STALL  = 384;
+
+  // Reset windows in clk edges after the first edge that sees a pin fall or
+  // rise. The core is held through five synchronizer stages and two more,
+  // checked with one cycle of margin at each end. The AXI domain samples the
+  // fifth stage on its own edge, so its readies are checked only from two
+  // AXI cycles later.
+  localparam int CORE_CLOSED_FROM   = 9;
+  localparam int CORE_CLOSED_UNTIL  = 6;
+  localparam int CORE_OPEN_AFTER    = 7;
+  localparam int AXI_IN_RESET_FROM  = 5;
+  localparam int AXI_IN_RESET_UNTIL = 4;
+  localparam int AXI_CLOSED_FROM    = 10;
+  localparam int AXI_CLOSED_UNTIL   = 3;
+  localparam int AXI_PROBE_FROM     = 9;
+  localparam int AXI_SAMPLE_CYCLES  = 2;
+
+  localparam int RUN_LIMIT_CYCLES   = 400000;
+  localparam int READY_LIMIT_CYCLES = 5000;
+  localparam int IDLE_LIMIT_CYCLES  = 5000;
+  localparam int AXI_LIMIT_CYCLES   = 200;
+  localparam int END_DRAIN_CYCLES   = 200;
+
+  localparam longint NEVER          = 64'h3fff_ffff_ffff_ffff;
+
+  localparam logic [7:0] OP_END       = 8'h00;
+  localparam logic [7:0] OP_TONE      = 8'h01;
+  localparam logic [7:0] OP_AXI_WRITE = 8'h02;
+  localparam logic [7:0] OP_AXI_READ  = 8'h03;
+  localparam logic [7:0] OP_WAIT_IDLE = 8'h04;
+  localparam logic [7:0] OP_WAIT      = 8'h05;
+  localparam logic [7:0] OP_RESET     = 8'h06;
+  localparam logic [7:0] OP_SEGMENT   = 8'h07;
+  localparam logic [7:0] OP_READY     = 8'h08;
+  localparam logic [7:0] OP_MARK      = 8'h09;
+
+  localparam logic [11:0] ADDR_CTRL    = 12'h000;
+  localparam logic [11:0] ADDR_MU      = 12'h004;
+  localparam logic [11:0] ADDR_TONES   = 12'h010;
+  localparam logic [11:0] ADDR_DROPPED = 12'h01c;
+  localparam logic [31:0] MU_RESET     = 32'h0000_0040;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         axi_rst_n;
+  wire          axi_clk_out;
+
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_awvalid;
+  wire          s_axi_awready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_wvalid;
+  wire          s_axi_wready;
+  wire  [1:0]   s_axi_bresp;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_arvalid;
+  wire          s_axi_arready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready;
+
+  logic         dec_valid;
+  wire          dec_ready;
+  logic [167:0] dec_data;
+
+  wire          pre_valid;
+  logic         pre_ready;
+  wire  [111:0] pre_data;
+
+  logic         scan_en;
+  logic         scan_mode;
+  logic [155:0] scan_in;
+  wire  [155:0] scan_out;
+
+  hati_svt dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .axi_clk_out   (axi_clk_out),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_data      (dec_data),
+    .pre_valid     (pre_valid),
+    .pre_ready     (pre_ready),
+    .pre_data      (pre_data),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string        case_name;
+  string        file_name;
+  bit           ready_forced;
+  bit           verbose;
+  int           errors;
+  real          period_ns;
+  real          half_ns;
+  real          quarter_ns;
+  longint       cycle;
+
+  // reset pins, as clk edges at which each pin is first seen low and high
+  longint       core_fall;
+  longint       core_rise;
+  longint       axi_fall;
+  longint       axi_rise;
+  longint       first_core_fall;
+
+  // case files
+  logic [255:0] stim_mem   [0:STIM_DEPTH-1];
+  logic [127:0] expect_mem [0:EXPECT_DEPTH-1];
+  int           expect_count;
+  int           part_list  [0:PARTITIONS-1][0:EXPECT_DEPTH-1];
+  int           part_count [0:PARTITIONS-1];
+  int           part_next  [0:PARTITIONS-1];
+  int           segment;
+  int           event_index;
+
+  // values just before the coming clk edge
+  longint       smp_cycle;
+  logic         smp_dec_valid;
+  logic         smp_dec_ready;
+  logic         smp_pre_valid;
+  logic         smp_pre_ready;
+  logic [111:0] smp_pre_data;
+  logic         smp_awvalid;
+  logic         smp_awready;
+  logic         smp_wvalid;
+  logic         smp_wready;
+  logic         smp_bvalid;
+  logic         smp_bready;
+  logic [1:0]   smp_bresp;
+  logic         smp_arvalid;
+  logic         smp_arready;
+  logic         smp_rvalid;
+  logic         smp_rready;
+  logic [31:0]  smp_rdata;
+  logic [1:0]   smp_rresp;
+
+  // precoder pattern
+  int           ready_percent;
+  logic [31:0]  ready_state;
+  logic [31:0]  axi_state;
+
+  // figures
+  int           symbol;
+  longint       symbol_first_tone [0:SYMBOLS-1];
+  longint       symbol_last_vector[0:SYMBOLS-1];
+  longint       group_close_cycle [0:GROUPS-1];
+  int           group_close_symbol[0:GROUPS-1];
+  longint       max_group_latency;
+  real          idle_from_ns;
+  real          idle_to_ns;
+  bit           idle_from_seen;
+  bit           idle_to_seen;
+
+  // tallies
+  int           tones_sent;
+  int           vectors_checked;
+  int           late_vectors;
+  longint       dec_stall_cycles;
+  int           axi_writes;
+  int           axi_reads;
+  int           resets;
+  int           collisions;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s cycle %0d: %s", case_name, cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", case_name, errors);
+      $finish;
+    end
+  endtask
+
+  task automatic fatal(input string message);
+    $display("BENCH FAIL %s cycle %0d: %s", case_name, cycle, message);
+    $finish;
+  endtask
+
+  function automatic string vector_text(input logic [111:0] word);
+    return $sformatf("group %0d station %0d age %0d v %h", word[106:99], word[98:96],
+                     word[111:107], word[95:0]);
+  endfunction
+
+  // ==========================================================================
+  // Clock and timing points
+  // ==========================================================================
+
+  // Inputs change a quarter period after a rising edge, and outputs are
+  // sampled a quarter period before one, so the bench never races the
+  // design's own edges or the divided clock that follows them.
+  initial begin : clock_gen
+    clk        = 1'b0;
+    cycle      = 0;
+    period_ns  = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      $display("clk period %0.3f ns", period_ns);
+    half_ns    = period_ns / 2.0;
+    quarter_ns = period_ns / 4.0;
+    forever begin
+      #(half_ns);
+      clk   = 1'b1;
+      cycle = cycle + 1;
+      #(half_ns);
+      clk   = 1'b0;
+    end
+  end
+
+  task automatic at_drive();
+    @(posedge clk);
+    #(quarter_ns);
+  endtask
+
+  task automatic at_axi_drive();
+    @(posedge axi_clk_out);
+    #(quarter_ns);
+  endtask
+
+  task automatic wait_until(input longint edge_index);
+    while (cycle < edge_index)
+      at_drive();
+  endtask
+
+  function automatic logic [31:0] next_random(input logic [31:0] state);
+    logic [31:0] x;
+    x = (state == 0) ? 32'h6b8b_4567 : state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // ==========================================================================
+  // Sampler and level checks
+  // ==========================================================================
+
+  bit     axi_edge_in_reset;
+  bit     axi_clk_checked;
+
+  initial begin : sampler
+    logic   last_axi_clk;
+    longint quiet_since;
+    last_axi_clk = 1'b0;
+    quiet_since  = 0;
+    @(posedge clk);
+    forever begin
+      @(negedge clk);
+      #(quarter_ns);
+      smp_cycle     = cycle;
+      smp_dec_valid = dec_valid;
+      smp_dec_ready = dec_ready;
+      smp_pre_valid = pre_valid;
+      smp_pre_ready = pre_ready;
+      smp_pre_data  = pre_data;
+      smp_awvalid   = s_axi_awvalid;
+      smp_awready   = s_axi_awready;
+      smp_wvalid    = s_axi_wvalid;
+      smp_wready    = s_axi_wready;
+      smp_bvalid    = s_axi_bvalid;
+      smp_bready    = s_axi_bready;
+      smp_bresp     = s_axi_bresp;
+      smp_arvalid   = s_axi_arvalid;
+      smp_arready   = s_axi_arready;
+      smp_rvalid    = s_axi_rvalid;
+      smp_rready    = s_axi_rready;
+      smp_rdata     = s_axi_rdata;
+      smp_rresp     = s_axi_rresp;
+
+      // core port closed in reset
+      if (cycle + 1 >= core_fall + CORE_CLOSED_FROM && cycle + 1 <= core_rise + CORE_CLOSED_UNTIL) begin
+        if (dec_ready !== 1'b0)
+          fail($sformatf("dec_ready is %b during core reset", dec_ready));
+        if (pre_valid !== 1'b0)
+          fail($sformatf("pre_valid is %b during core reset", pre_valid));
+      end
+
+      // known control outputs once reset has acted
+      if (cycle + 1 >= first_core_fall + CORE_CLOSED_FROM) begin
+        if ($isunknown({dec_ready, pre_valid}))
+          fail($sformatf("unknown control output: dec_ready %b pre_valid %b", dec_ready, pre_valid));
+        if (pre_valid === 1'b1 && $isunknown(pre_data))
+          fail($sformatf("unknown pre_data %h", pre_data));
+      end
+      if (scan_out !== '0)
+        fail($sformatf("scan_out is %h outside scan mode", scan_out));
+
+      // divided clock: toggles every cycle unless both resets stop it low
+      if (rst_n !== 1'b1 || axi_rst_n !== 1'b1)
+        quiet_since = cycle;
+      if (cycle > 8) begin
+        if ($isunknown(axi_clk_out))
+          fail("axi_clk_out is unknown");
+        else if (axi_clk_out === 1'b1 && last_axi_clk === 1'b1)
+          fail("axi_clk_out high for two clk cycles");
+        else if (cycle - quiet_since > 8 && axi_clk_out === last_axi_clk)
+          fail("axi_clk_out stopped outside a reset");
+      end
+      if (axi_clk_out === 1'b1 && last_axi_clk === 1'b0
+          && cycle >= axi_fall + AXI_IN_RESET_FROM && cycle <= axi_rise + AXI_IN_RESET_UNTIL)
+        axi_edge_in_reset = 1'b1;
+      last_axi_clk = axi_clk_out;
+
+      // every AXI register sees an edge in reset
+      if (!axi_clk_checked && cycle >= axi_rise + AXI_IN_RESET_UNTIL + 1) begin
+        axi_clk_checked = 1'b1;
+        if (!axi_edge_in_reset)
+          fail($sformatf("no axi_clk_out edge between edges %0d and %0d of the AXI reset",
+                         axi_fall + AXI_IN_RESET_FROM, axi_rise + AXI_IN_RESET_UNTIL));
+      end
+
+      if (cycle > RUN_LIMIT_CYCLES)
+        fatal($sformatf("watchdog: run passed %0d cycles", RUN_LIMIT_CYCLES));
+    end
+  end
+
+  // ==========================================================================
+  // Precoder port
+  // ==========================================================================
+
+  initial begin : precoder_ready
+    @(posedge clk);
+    forever begin
+      at_drive();
+      if (ready_forced) begin
+        pre_ready = (cycle % BACKPRESSURE_PERIOD) >= BACKPRESSURE_STALL;
+      end else if (ready_percent == 0) begin
+        pre_ready = 1'b1;
+      end else begin
+        ready_state = next_random(ready_state);
+        pre_ready   = (ready_state % 100) >= ready_percent;
+      end
+    end
+  end
+
+  function automatic int partition_of(input logic [7:0] group);
+    return (group + group / 8) % PARTITIONS;
+  endfunction
+
+  function automatic bit segment_done();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = part_next[p]; k < part_count[p]; k++) begin
+        if (expect_mem[part_list[p][k]][127:120] == segment)
+          return 1'b0;
+        if (expect_mem[part_list[p][k]][127:120] > segment)
+          break;
+      end
+    return 1'b1;
+  endfunction
+
+  task automatic report_missing();
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = part_next[p]; k < part_count[p]; k++) begin
+        if (expect_mem[part_list[p][k]][127:120] == segment) begin
+          fail($sformatf("missing vector, segment %0d partition %0d line %0d: %s", segment, p,
+                         part_list[p][k] + 1, vector_text(expect_mem[part_list[p][k]][111:0])));
+          break;
+        end
+        if (expect_mem[part_list[p][k]][127:120] > segment)
+          break;
+      end
+  endtask
+
+  // Vectors of earlier segments that have not arrived stay acceptable, in
+  // their partition's order, until one of the current segment overtakes them.
+  task automatic take_vector(input logic [111:0] word, input longint edge_index);
+    int     p;
+    int     head;
+    int     found;
+    logic [7:0] group;
+    group = word[106:99];
+    p     = partition_of(group);
+    head  = part_next[p];
+    while (head < part_count[p] && expect_mem[part_list[p][head]][127:120] < segment)
+      head++;
+    found = -1;
+    if (head < part_count[p] && expect_mem[part_list[p][head]][127:120] == segment
+        && expect_mem[part_list[p][head]][111:0] == word)
+      found = head;
+    else
+      for (int k = part_next[p]; k < head; k++)
+        if (expect_mem[part_list[p][k]][111:0] == word) begin
+          found = k;
+          late_vectors++;
+          break;
+        end
+    if (verbose)
+      $display("cycle %0d: vector partition %0d %s", edge_index, p, vector_text(word));
+    if (found >= 0) begin
+      part_next[p] = found + 1;
+      vectors_checked++;
+    end else if (head < part_count[p] && expect_mem[part_list[p][head]][127:120] == segment) begin
+      fail($sformatf("wrong vector, segment %0d partition %0d line %0d: expected %s, got %s",
+                     segment, p, part_list[p][head] + 1,
+                     vector_text(expect_mem[part_list[p][head]][111:0]), vector_text(word)));
+      part_next[p] = head + 1;
+    end else begin
+      fail($sformatf("unexpected vector, segment %0d partition %0d: %s", segment, p, vector_text(word)));
+    end
+
+    if (group_close_symbol[group] >= 0) begin
+      if (edge_index - group_close_cycle[group] > max_group_latency)
+        max_group_latency = edge_index - group_close_cycle[group];
+      symbol_last_vector[group_close_symbol[group]] = edge_index;
+    end
+  endtask
+
+  initial begin : precoder_monitor
+    logic         held;
+    logic [111:0] held_data;
+    held = 1'b0;
+    held_data = '0;
+    @(posedge clk);
+    forever begin
+      at_drive();
+      if (cycle >= core_fall && cycle <= core_rise + CORE_OPEN_AFTER + 1) begin
+        held = 1'b0;
+      end else if (held && (smp_pre_valid !== 1'b1 || smp_pre_data !== held_data)) begin
+        fail($sformatf("pre_valid or pre_data changed before pre_ready: held %s, now valid %b %s",
+                       vector_text(held_data), smp_pre_valid, vector_text(smp_pre_data)));
+      end
+      if (cycle >= first_core_fall + CORE_CLOSED_FROM && smp_pre_valid === 1'b1 && smp_pre_ready === 1'b1)
+        take_vector(smp_pre_data, cycle);
+      held      = smp_pre_valid === 1'b1 && smp_pre_ready !== 1'b1;
+      held_data = smp_pre_data;
+    end
+  end
+
+  // ==========================================================================
+  // AXI protocol monitor
+  // ==========================================================================
+
+  initial begin : axi_monitor
+    int     writes_open;
+    int     reads_open;
+    bit     b_held;
+    bit     r_held;
+    logic [1:0]  b_held_resp;
+    logic [31:0] r_held_data;
+    logic [1:0]  r_held_resp;
+    bit     aw_hs;
+    bit     w_hs;
+    bit     b_hs;
+    bit     ar_hs;
+    bit     r_hs;
+    int     edges_in_reset;
+    bit     axi_known;
+    bit     in_reset;
+    longint seen_fall;
+    writes_open   = 0;
+    reads_open    = 0;
+    b_held        = 1'b0;
+    r_held        = 1'b0;
+    edges_in_reset = 0;
+    axi_known     = 1'b0;
+    seen_fall     = -1;
+    forever begin
+      at_axi_drive();
+      if (cycle < 1 || smp_cycle != cycle - 1)
+        continue;
+      aw_hs = smp_awvalid === 1'b1 && smp_awready === 1'b1;
+      w_hs  = smp_wvalid  === 1'b1 && smp_wready  === 1'b1;
+      b_hs  = smp_bvalid  === 1'b1 && smp_bready  === 1'b1;
+      ar_hs = smp_arvalid === 1'b1 && smp_arready === 1'b1;
+      r_hs  = smp_rvalid  === 1'b1 && smp_rready  === 1'b1;
+
+      if (seen_fall != axi_fall) begin
+        seen_fall      = axi_fall;
+        edges_in_reset = 0;
+      end
+
+      // closed in reset
+      if (cycle >= axi_fall + AXI_CLOSED_FROM && cycle <= axi_rise + AXI_CLOSED_UNTIL) begin
+        if (aw_hs || w_hs || ar_hs)
+          fail($sformatf("AXI transfer accepted during AXI reset (aw %b w %b ar %b)", aw_hs, w_hs, ar_hs));
+        if (edges_in_reset >= 2 && (smp_awready !== 1'b0 || smp_wready !== 1'b0 || smp_arready !== 1'b0))
+          fail($sformatf("AXI ready high during AXI reset (aw %b w %b ar %b)",
+                         smp_awready, smp_wready, smp_arready));
+      end
+      if (edges_in_reset >= 2)
+        axi_known = 1'b1;
+      if (cycle >= axi_fall + AXI_IN_RESET_FROM)
+        edges_in_reset++;
+
+      if (axi_known && $isunknown({smp_awready, smp_wready, smp_arready, smp_bvalid, smp_rvalid}))
+        fail($sformatf("unknown AXI control output: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       smp_awready, smp_wready, smp_arready, smp_bvalid, smp_rvalid));
+
+      // A reset drops whatever is open. Responses may still vanish up to two
+      // AXI cycles after the fifth stage, but what is accepted then is kept.
+      in_reset = cycle >= axi_fall && cycle <= axi_rise + AXI_IN_RESET_UNTIL + AXI_SAMPLE_CYCLES;
+      if (cycle >= axi_fall && cycle <= axi_rise + AXI_IN_RESET_UNTIL) begin
+        writes_open = 0;
+        reads_open  = 0;
+      end
+      if (in_reset) begin
+        b_held = 1'b0;
+        r_held = 1'b0;
+      end
+
+      // write channel
+      if (b_held && (smp_bvalid !== 1'b1 || smp_bresp !== b_held_resp))
+        fail("bvalid or bresp changed before bready");
+      if (!in_reset && smp_bvalid === 1'b1 && writes_open == 0)
+        fail("bvalid with no write accepted");
+      if (smp_bvalid === 1'b1 && smp_bresp !== 2'b00)
+        fail($sformatf("bresp %b, expected OKAY", smp_bresp));
+      if (aw_hs != w_hs)
+        fail($sformatf("write address and data accepted in different cycles (aw %b w %b)", aw_hs, w_hs));
+      if ((aw_hs || w_hs) && writes_open != 0)
+        fail("write accepted while its previous response is pending");
+      if (b_hs && writes_open > 0)
+        writes_open--;
+      if (aw_hs && w_hs)
+        writes_open++;
+      b_held      = !in_reset && smp_bvalid === 1'b1 && smp_bready !== 1'b1;
+      b_held_resp = smp_bresp;
+
+      // read channel
+      if (r_held && (smp_rvalid !== 1'b1 || smp_rdata !== r_held_data || smp_rresp !== r_held_resp))
+        fail("rvalid, rdata or rresp changed before rready");
+      if (!in_reset && smp_rvalid === 1'b1 && reads_open == 0)
+        fail("rvalid with no read accepted");
+      if (smp_rvalid === 1'b1 && smp_rresp !== 2'b00)
+        fail($sformatf("rresp %b, expected OKAY", smp_rresp));
+      if (smp_rvalid === 1'b1 && $isunknown(smp_rdata))
+        fail($sformatf("unknown rdata %h", smp_rdata));
+      if (r_hs && reads_open > 0)
+        reads_open--;
+      if (ar_hs)
+        reads_open++;
+      r_held      = !in_reset && smp_rvalid === 1'b1 && smp_rready !== 1'b1;
+      r_held_data = smp_rdata;
+      r_held_resp = smp_rresp;
+    end
+  end
+
+  // ==========================================================================
+  // AXI master
+  // ==========================================================================
+
+  function automatic logic draw_axi_ready();
+    axi_state = next_random(axi_state);
+    return axi_state[7:0] >= 8'd64;
+  endfunction
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    at_axi_drive();
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobes;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = draw_axi_ready();
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    waited  = 0;
+    forever begin
+      at_axi_drive();
+      if (smp_cycle == cycle - 1) begin
+        if (smp_bvalid === 1'b1 && s_axi_bready) begin
+          if (!(aw_done && w_done))
+            fail($sformatf("write response to %h before the write was accepted", address));
+          break;
+        end
+        if (s_axi_awvalid && smp_awready === 1'b1) begin
+          aw_done       = 1'b1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (s_axi_wvalid && smp_wready === 1'b1) begin
+          w_done        = 1'b1;
+          s_axi_wvalid  = 1'b0;
+        end
+      end
+      s_axi_bready = draw_axi_ready();
+      waited++;
+      if (waited > AXI_LIMIT_CYCLES)
+        fatal($sformatf("write to %h not completed in %0d AXI cycles", address, AXI_LIMIT_CYCLES));
+    end
+    s_axi_bready  = 1'b0;
+    s_axi_awaddr  = ~address;
+    s_axi_wdata   = ~data;
+    axi_writes++;
+  endtask
+
+  // The read is presented at once when now is set, so that it can sit on the
+  // port through a reset whose AXI clock is stopped.
+  task automatic axi_read(input logic [11:0] address, input bit now, output logic [31:0] data,
+                          output longint accepted_at);
+    bit ar_done;
+    int waited;
+    if (!now)
+      at_axi_drive();
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = draw_axi_ready();
+    ar_done     = 1'b0;
+    waited      = 0;
+    accepted_at = -1;
+    data        = '0;
+    forever begin
+      at_axi_drive();
+      if (smp_cycle == cycle - 1) begin
+        if (smp_rvalid === 1'b1 && s_axi_rready) begin
+          if (!ar_done)
+            fail($sformatf("read response from %h before the read was accepted", address));
+          data = smp_rdata;
+          break;
+        end
+        if (s_axi_arvalid && smp_arready === 1'b1) begin
+          ar_done       = 1'b1;
+          accepted_at   = cycle;
+          s_axi_arvalid = 1'b0;
+        end
+      end
+      s_axi_rready = draw_axi_ready();
+      waited++;
+      if (waited > AXI_LIMIT_CYCLES)
+        fatal($sformatf("read of %h not completed in %0d AXI cycles", address, AXI_LIMIT_CYCLES));
+    end
+    s_axi_rready = 1'b0;
+    s_axi_araddr = ~address;
+    axi_reads++;
+  endtask
+
+  // ==========================================================================
+  // Decoder driver
+  // ==========================================================================
+
+  task automatic tone_present(input logic [167:0] data);
+    dec_data  = data;
+    dec_valid = 1'b1;
+  endtask
+
+  task automatic tone_transfer();
+    int     waited;
+    logic [7:0] group;
+    waited = 0;
+    forever begin
+      at_drive();
+      if (smp_dec_valid === 1'b1 && smp_dec_ready === 1'b1)
+        break;
+      dec_stall_cycles++;
+      waited++;
+      if (waited > READY_LIMIT_CYCLES)
+        fatal($sformatf("dec_ready low for %0d cycles with a tone waiting", READY_LIMIT_CYCLES));
+    end
+
+    // cycle is now the transfer edge
+    tones_sent++;
+    if (verbose)
+      $display("cycle %0d: tone %h", cycle, dec_data);
+    group = dec_data[163:156];
+    if (symbol >= 0 && symbol_first_tone[symbol] < 0)
+      symbol_first_tone[symbol] = cycle;
+    if (dec_data[155:152] == 4'hf) begin
+      group_close_cycle[group]  = cycle;
+      group_close_symbol[group] = symbol;
+    end
+    dec_valid = 1'b0;
+    dec_data  = ~dec_data;
+  endtask
+
+  task automatic tone_gap(input longint transferred, input int gap);
+    wait_until(transferred + ((gap > 1) ? gap : 1) - 1);
+  endtask
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+
+  function automatic logic [7:0] op_of(input int index);
+    return stim_mem[index][199:192];
+  endfunction
+
+  task automatic zero_time_event(input logic [255:0] event_word);
+    logic [7:0] op;
+    int         open_vectors;
+    op = event_word[199:192];
+    case (op)
+      OP_SEGMENT: begin
+        open_vectors = 0;
+        for (int p = 0; p < PARTITIONS; p++)
+          for (int k = part_next[p]; k < part_count[p]; k++)
+            if (expect_mem[part_list[p][k]][127:120] == segment)
+              open_vectors++;
+        if (open_vectors != 0)
+          $display("cycle %0d: segment %0d closed with %0d vectors not received", cycle, segment, open_vectors);
+        segment++;
+      end
+      OP_READY: begin
+        if (!ready_forced) begin
+          ready_percent = event_word[7:0];
+          ready_state   = event_word[47:16];
+        end
+      end
+      OP_MARK: begin
+        case (event_word[7:0])
+          8'd1: begin
+            symbol++;
+            if (symbol >= SYMBOLS)
+              fatal($sformatf("more than %0d workload symbols", SYMBOLS));
+            symbol_first_tone[symbol] = -1;
+            symbol_last_vector[symbol] = -1;
+          end
+          8'd2: begin
+            idle_from_ns   = $realtime;
+            idle_from_seen = 1'b1;
+          end
+          8'd3: begin
+            idle_to_ns   = $realtime;
+            idle_to_seen = 1'b1;
+          end
+          default: fail($sformatf("unknown mark %0d", event_word[7:0]));
+        endcase
+      end
+      default: fatal($sformatf("event %0d: op %h is not a zero-time event", event_index, op));
+    endcase
+  endtask
+
+  function automatic bit is_zero_time(input logic [7:0] op);
+    return op == OP_SEGMENT || op == OP_READY || op == OP_MARK;
+  endfunction
+
+  // A tone that follows a core reset is put on the port while the core is
+  // still in reset, so that it is offered in the first cycle the port may
+  // open. The block may hold dec_ready low while no tone is offered, so
+  // without a tone the bench only waits out the synchronizer.
+  task automatic recover_core(output longint transferred, output int gap);
+    transferred = -1;
+    gap         = 0;
+    wait_until(core_fall + CORE_CLOSED_FROM);
+    while (is_zero_time(op_of(event_index + 1))) begin
+      event_index++;
+      zero_time_event(stim_mem[event_index]);
+    end
+    if (op_of(event_index + 1) == OP_TONE) begin
+      event_index++;
+      tone_present(stim_mem[event_index][167:0]);
+      tone_transfer();
+      transferred = cycle;
+      gap         = stim_mem[event_index][191:176];
+      $display("cycle %0d: first tone after core reset taken %0d cycles after rst_n rose",
+               cycle, cycle - core_rise);
+    end else begin
+      wait_until(core_rise + CORE_OPEN_AFTER + 1);
+    end
+  endtask
+
+  // A read of MU sits on the port from inside the AXI reset, and must be
+  // taken once the reset ends and return the reset value.
+  task automatic probe_axi();
+    logic [31:0] data;
+    longint      accepted_at;
+    wait_until(axi_fall + AXI_PROBE_FROM);
+    axi_read(ADDR_MU, 1'b1, data, accepted_at);
+    if (data !== MU_RESET)
+      fail($sformatf("MU read across AXI reset returned %h, expected %h", data, MU_RESET));
+    $display("cycle %0d: read offered in AXI reset taken %0d cycles after axi_rst_n rose",
+             cycle, accepted_at - axi_rise);
+  endtask
+
+  task automatic drive_pins(input bit core, input bit axi, input int low, input int delay,
+                            input bit axi_first);
+    int core_start;
+    int axi_start;
+    int span;
+    core_start = axi_first ? delay : 0;
+    axi_start  = axi_first ? 0 : delay;
+    span       = (core_start > axi_start ? core_start : axi_start) + low;
+    resets++;
+    $display("cycle %0d: reset, core %b axi %b, %0d cycles low, second pin %0d cycles later",
+             cycle, core, axi, low, delay);
+
+    for (int k = 0; k <= span; k++) begin
+      if (k > 0)
+        at_drive();
+      if (core && k == core_start) begin
+        rst_n     = 1'b0;
+        core_fall = cycle + 1;
+        core_rise = NEVER;
+      end
+      if (core && k == core_start + low) begin
+        rst_n     = 1'b1;
+        core_rise = cycle + 1;
+      end
+      if (axi && k == axi_start) begin
+        axi_rst_n       = 1'b0;
+        axi_fall        = cycle + 1;
+        axi_rise        = NEVER;
+        axi_clk_checked   = 1'b0;
+        axi_edge_in_reset = 1'b0;
+      end
+      if (axi && k == axi_start + low) begin
+        axi_rst_n = 1'b1;
+        axi_rise  = cycle + 1;
+      end
+    end
+  endtask
+
+  task automatic recover(input bit core, input bit axi);
+    longint transferred;
+    int     gap;
+    transferred = -1;
+    gap         = 0;
+    fork
+      begin
+        if (core)
+          recover_core(transferred, gap);
+      end
+      begin
+        if (axi)
+          probe_axi();
+      end
+    join
+    if (axi && !core)
+      wait_until(axi_rise + AXI_SETTLE_CYCLES);
+    if (transferred >= 0)
+      tone_gap(transferred, gap);
+  endtask
+
+  task automatic apply_reset(input logic [167:0] payload, input int low_arg);
+    bit core;
+    bit axi;
+    int low;
+    core = payload[0];
+    axi  = payload[1];
+    low  = (low_arg == 0) ? RESET_MIN_CYCLES : low_arg;
+    drive_pins(core, axi, low, (core && axi) ? int'(payload[15:8]) : 0, payload[16]);
+    recover(core, axi);
+  endtask
+
+  // ==========================================================================
+  // Own sequence: resets across an AXI write, and read/write collisions
+  // ==========================================================================
+
+  // Gives the write up once an AXI reset has reached the domain, since the
+  // reset may drop it or its response.
+  task automatic axi_write_try(input logic [11:0] address, input logic [31:0] data, output bit done);
+    longint started;
+    int     waited;
+    at_axi_drive();
+    started       = cycle;
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hf;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    done          = 1'b0;
+    waited        = 0;
+    forever begin
+      at_axi_drive();
+      if (smp_cycle == cycle - 1) begin
+        if (smp_bvalid === 1'b1) begin
+          done = 1'b1;
+          break;
+        end
+        if (s_axi_awvalid && smp_awready === 1'b1)
+          s_axi_awvalid = 1'b0;
+        if (s_axi_wvalid && smp_wready === 1'b1)
+          s_axi_wvalid = 1'b0;
+      end
+      if (axi_fall > started && cycle >= axi_fall + AXI_IN_RESET_FROM)
+        break;
+      waited++;
+      if (waited > AXI_LIMIT_CYCLES)
+        fatal($sformatf("write to %h not completed in %0d AXI cycles", address, AXI_LIMIT_CYCLES));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    axi_writes++;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    longint      accepted_at;
+    axi_read(address, 1'b0, data, accepted_at);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic run_reset_phase();
+    logic [31:0] value;
+    bit          done;
+    bit          core;
+    bit          axi;
+    int          dropped;
+    string       what;
+    logic [167:0] tone;
+    tone    = '0;
+    dropped = 0;
+
+    // resets of each kind at every cycle of a write to MU
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 8; offset++) begin
+        core  = kind != 1;
+        axi   = kind != 0;
+        value = 32'h0000_0080 + 8 * kind + offset;
+        what  = $sformatf("reset core %b axi %b at cycle %0d of a write", core, axi, offset);
+        fork
+          axi_write_try(ADDR_MU, value, done);
+          begin
+            at_axi_drive();
+            repeat (offset) at_drive();
+            drive_pins(core, axi, RESET_MIN_CYCLES, 0, 1'b0);
+          end
+        join
+        recover(core, axi);
+        if (!axi && !done)
+          fail({what, ": write not completed"});
+        expect_register(ADDR_MU, axi ? MU_RESET : value, what);
+        expect_register(ADDR_CTRL, 32'h0, what);
+        if (core) begin
+          dropped = 0;
+          expect_register(ADDR_DROPPED, 32'h0, what);
+        end
+
+        // a tone while the enable is low is taken and counted as dropped
+        tone[163:152] = 12'(16 * offset + kind);
+        at_drive();
+        tone_present(tone);
+        tone_transfer();
+        dropped++;
+        repeat (20) at_drive();
+        expect_register(ADDR_DROPPED, dropped, what);
+        expect_register(ADDR_TONES, 32'h0, what);
+      end
+
+    // read and write of one address presented d AXI cycles apart
+    for (int d = 0; d < 4; d++)
+      axi_collide(d);
+    if (collisions == 0)
+      $display("note: no read and write of one address were accepted in one cycle");
+  endtask
+
+  task automatic axi_collide(input int read_delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    longint      accepted_at;
+    longint      write_edge;
+    longint      read_edge;
+    bit          b_done;
+    bit          r_done;
+    int          k;
+    axi_read(ADDR_MU, 1'b0, old_value, accepted_at);
+    new_value = {24'h0, old_value[7:0] ^ 8'h5a};
+
+    at_axi_drive();
+    s_axi_awaddr  = ADDR_MU;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = new_value;
+    s_axi_wstrb   = 4'hf;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    s_axi_rready  = 1'b1;
+    write_edge = -1;
+    read_edge  = -1;
+    b_done     = 1'b0;
+    r_done     = 1'b0;
+    data       = '0;
+    k          = 0;
+    while (!(b_done && r_done)) begin
+      if (k == read_delay) begin
+        s_axi_araddr  = ADDR_MU;
+        s_axi_arvalid = 1'b1;
+      end
+      at_axi_drive();
+      k++;
+      if (k > AXI_LIMIT_CYCLES)
+        fatal("read and write of MU not completed");
+      if (smp_cycle != cycle - 1)
+        continue;
+      if (smp_bvalid === 1'b1 && write_edge >= 0) begin
+        b_done       = 1'b1;
+        s_axi_bready = 1'b0;
+      end
+      if (smp_rvalid === 1'b1 && read_edge >= 0) begin
+        r_done       = 1'b1;
+        data         = smp_rdata;
+        s_axi_rready = 1'b0;
+      end
+      if (s_axi_awvalid && smp_awready === 1'b1) begin
+        write_edge    = cycle;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid  = 1'b0;
+      end
+      if (s_axi_arvalid && smp_arready === 1'b1) begin
+        read_edge     = cycle;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    axi_writes++;
+    axi_reads++;
+    if (read_edge == write_edge)
+      collisions++;
+    if (read_edge <= write_edge && data !== old_value)
+      fail($sformatf("read of MU accepted %0d cycles before its write returned %h, expected %h",
+                     write_edge - read_edge, data, old_value));
+    $display("cycle %0d: MU read %0d cycles after its write was accepted returned %h (before %h, after %h)",
+             cycle, read_edge - write_edge, data, old_value, new_value);
+    expect_register(ADDR_MU, new_value, "MU after collision");
+  endtask
+
+  task automatic run_event(input logic [255:0] event_word);
+    logic [7:0]   op;
+    logic [15:0]  arg;
+    logic [167:0] payload;
+    logic [31:0]  data;
+    logic [31:0]  mask;
+    longint       accepted_at;
+    int           waited;
+    op      = event_word[199:192];
+    arg     = event_word[191:176];
+    payload = event_word[167:0];
+    case (op)
+      OP_TONE: begin
+        tone_present(payload);
+        tone_transfer();
+        tone_gap(cycle, arg);
+      end
+      OP_AXI_WRITE: begin
+        axi_write(payload[11:0], payload[63:32], payload[67:64]);
+      end
+      OP_AXI_READ: begin
+        axi_read(payload[11:0], 1'b0, data, accepted_at);
+        mask = payload[127:96];
+        if ((data & mask) !== (payload[63:32] & mask))
+          fail($sformatf("read of %h returned %h, expected %h under mask %h",
+                         payload[11:0], data, payload[63:32], mask));
+      end
+      OP_WAIT_IDLE: begin
+        waited = 0;
+        while (!segment_done()) begin
+          at_drive();
+          waited++;
+          if (waited > IDLE_LIMIT_CYCLES) begin
+            report_missing();
+            fatal($sformatf("vectors of segment %0d still missing after %0d cycles", segment, waited));
+          end
+        end
+        repeat (arg) at_drive();
+      end
+      OP_WAIT: begin
+        repeat (arg) at_drive();
+      end
+      OP_RESET: begin
+        apply_reset(payload, arg);
+      end
+      default: begin
+        zero_time_event(event_word);
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  task automatic clear_case();
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim_mem[i] = {56'd0, 8'hff, 192'd0};
+    for (int i = 0; i < EXPECT_DEPTH; i++)
+      expect_mem[i] = '1;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      part_count[q] = 0;
+      part_next[q]  = 0;
+    end
+    expect_count = 0;
+  endtask
+
+  task automatic load_case();
+    string stim_file;
+    string expect_file;
+    int    p;
+    stim_file   = {"tests/cases/", file_name, ".stim"};
+    expect_file = {"tests/cases/", file_name, ".expect"};
+    clear_case();
+    $readmemh(stim_file, stim_mem);
+    $readmemh(expect_file, expect_mem);
+
+    expect_count = 0;
+    while (expect_count < EXPECT_DEPTH && expect_mem[expect_count] !== '1)
+      expect_count++;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      part_count[q] = 0;
+      part_next[q]  = 0;
+    end
+    for (int i = 0; i < expect_count; i++) begin
+      if (i > 0 && expect_mem[i][127:120] < expect_mem[i-1][127:120])
+        fatal($sformatf("%s line %0d: segment goes back", expect_file, i + 1));
+      p = partition_of(expect_mem[i][106:99]);
+      part_list[p][part_count[p]] = i;
+      part_count[p]++;
+    end
+    if (op_of(0) == 8'hff)
+      fatal($sformatf("%s is missing or empty", stim_file));
+    $display("case %s: %0d expected vectors", case_name, expect_count);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    int     init_low;
+    longint run_start;
+    logic [255:0] event_word;
+
+    // quiet inputs and bench state
+    rst_n         = 1'b0;
+    axi_rst_n     = 1'b0;
+    s_axi_awaddr  = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    dec_valid     = 1'b0;
+    dec_data      = '0;
+    pre_ready     = 1'b1;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+
+    errors             = 0;
+    core_fall          = 1;
+    core_rise          = NEVER;
+    axi_fall           = 1;
+    axi_rise           = NEVER;
+    first_core_fall    = 1;
+    axi_edge_in_reset  = 1'b0;
+    axi_clk_checked    = 1'b0;
+    segment            = 0;
+    event_index        = 0;
+    smp_cycle          = -1;
+    ready_percent      = 0;
+    ready_state        = 32'h1;
+    axi_state          = 32'h2545_f491;
+    symbol             = -1;
+    max_group_latency  = 0;
+    idle_from_seen     = 1'b0;
+    idle_to_seen       = 1'b0;
+    idle_from_ns       = 0.0;
+    idle_to_ns         = 0.0;
+    tones_sent         = 0;
+    vectors_checked    = 0;
+    late_vectors       = 0;
+    dec_stall_cycles   = 0;
+    axi_writes         = 0;
+    axi_reads          = 0;
+    resets             = 0;
+    collisions         = 0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_close_cycle[g]  = 0;
+      group_close_symbol[g] = -1;
+    end
+    for (int s = 0; s < SYMBOLS; s++) begin
+      symbol_first_tone[s]  = -1;
+      symbol_last_vector[s] = -1;
+    end
+
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", case_name)) begin
+      case_name = "none";
+      fatal("no +test=<case> given");
+    end
+    // Own runs: reset_phase needs no case files, and backpressure plays the
+    // workload with the precoder port stalled in long bursts, which delays
+    // vectors but changes none of them.
+    file_name    = case_name;
+    ready_forced = 1'b0;
+    if (case_name == "backpressure") begin
+      file_name    = "workload";
+      ready_forced = 1'b1;
+    end
+    if (case_name == "reset_phase")
+      clear_case();
+    else
+      load_case();
+
+    // The random-start run uses the minimum reset, every other run a longer one.
+    init_low = (case_name == "reset_both") ? RESET_MIN_CYCLES : INIT_RESET_CYCLES;
+    wait_until(init_low);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    core_rise = cycle + 1;
+    axi_rise  = cycle + 1;
+    wait_until(core_rise + CORE_OPEN_AFTER + 1);
+    run_start = cycle;
+
+    // events
+    if (case_name == "reset_phase")
+      run_reset_phase();
+    else forever begin
+      event_word = stim_mem[event_index];
+      if (op_of(event_index) == OP_END)
+        break;
+      if (op_of(event_index) == 8'hff)
+        fatal($sformatf("stimulus ends at event %0d without END", event_index));
+      run_event(event_word);
+      event_index++;
+      if (event_index >= STIM_DEPTH)
+        fatal("stimulus has no END");
+    end
+
+    // drain
+    begin : drain
+      int waited;
+      waited = 0;
+      while (!segment_done()) begin
+        at_drive();
+        waited++;
+        if (waited > IDLE_LIMIT_CYCLES) begin
+          report_missing();
+          fatal($sformatf("vectors of segment %0d still missing at END", segment));
+        end
+      end
+    end
+    repeat (END_DRAIN_CYCLES) at_drive();
+    if (expect_count > 0 && expect_mem[expect_count-1][127:120] > segment)
+      fail($sformatf("expected vectors of segment %0d lie beyond the last segment %0d of the stimulus",
+                     expect_mem[expect_count-1][127:120], segment));
+
+    // figures
+    if (symbol >= 0 && !ready_forced) begin
+      longint span;
+      longint longest;
+      longest = 0;
+      for (int s = 0; s <= symbol; s++) begin
+        if (symbol_first_tone[s] < 0 || symbol_last_vector[s] < 0)
+          fail($sformatf("symbol %0d has no tone or no vector", s));
+        span = symbol_last_vector[s] - symbol_first_tone[s];
+        if (span > longest)
+          longest = span;
+      end
+      $display("FIGURE symbol_cycles %0d", longest);
+      $display("FIGURE group_latency_cycles %0d", max_group_latency);
+    end
+    if (idle_from_seen && !ready_forced)
+      $display("FIGURE idle_from_ns %0d", longint'(idle_from_ns));
+    if (idle_to_seen && !ready_forced)
+      $display("FIGURE idle_to_ns %0d", longint'(idle_to_ns));
+
+    $display("case %s: %0d events, %0d tones, %0d vectors checked (%0d from closed segments), %0d resets, %0d AXI writes, %0d AXI reads, %0d dec stall cycles, %0d cycles",
+             case_name, event_index, tones_sent, vectors_checked, late_vectors, resets, axi_writes,
+             axi_reads, dec_stall_cycles, cycle - run_start);
+    if (errors != 0)
+      $display("BENCH FAIL %s: %0d errors", case_name, errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
