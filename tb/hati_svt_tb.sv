@@ -1170,6 +1170,10 @@ module hati_svt_tb;
     longint run_start;
     logic [255:0] event_word;
 
+    // Design assertions wait for the first reset, because a random start
+    // state before it is no state that the design can reach.
+    $assertoff;
+
     // quiet inputs and bench state
     rst_n         = 1'b0;
     axi_rst_n     = 1'b0;
@@ -1253,6 +1257,7 @@ module hati_svt_tb;
     core_rise = cycle + 1;
     axi_rise  = cycle + 1;
     wait_until(core_rise + CORE_OPEN_AFTER + 1);
+    $asserton;
     run_start = cycle;
 
     // events

@@ -1,0 +1,82 @@
+{
+  "top": "svt_part",
+  "files": [
+    "rtl/svt_pkg.sv",
+    "rtl/svt_sram_256x128.sv",
+    "rtl/svt_sram_256x64.sv",
+    "rtl/part_cmul.sv",
+    "rtl/part_divider.sv",
+    "rtl/part_egress.sv",
+    "rtl/part_group.sv",
+    "rtl/part_isqrt.sv",
+    "rtl/part_mac.sv",
+    "rtl/part_normalize.sv",
+    "rtl/part_refresh.sv",
+    "rtl/part_store.sv",
+    "rtl/part_tone_queue.sv",
+    "rtl/svt_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hati_svt_tb",
+    "files": [
+      "rtl/svt_clock_gate.sv",
+      "rtl/svt_clock_mux.sv",
+      "rtl/svt_reset_sync.sv",
+      "rtl/svt_skid.sv",
+      "rtl/svt_event_counter.sv",
+      "rtl/svt_clock_reset.sv",
+      "rtl/svt_cal_table.sv",
+      "rtl/svt_ingress.sv",
+      "rtl/svt_strip_stage.sv",
+      "rtl/svt_egress.sv",
+      "rtl/svt_axi_regs.sv",
+      "rtl/hati_svt.sv",
+      "tb/hati_svt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_part0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/svt_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/svt_part_func.sdc",
+      "constraints/svt_part_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
