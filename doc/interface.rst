@@ -45,15 +45,15 @@ pre_ready          in     1     clk         east  vector ready
 pre_data           out    112   clk         east  vector word (section 3)
 scan_en            in     1     scan_clk    north scan shift enable
 scan_mode          in     1     n/a         north test mode, holds every clock gate open
-scan_in            in     156   scan_clk    north scan chain inputs
-scan_out           out    156   scan_clk    north scan chain outputs, low outside scan_mode
+scan_in            in     178   scan_clk    north scan chain inputs
+scan_out           out    178   scan_clk    north scan chain outputs, low outside scan_mode
 ================== ====== ===== =========== ===== =====================================
 
 The AXI4-Lite port has no protection signals. The AXI clock is the core clock
 divided by two inside the block, and ``axi_clk_out`` carries it to the master.
 The ``s_axi_*`` ports are timed against ``axi_clk_out``. Scan chains
-:math:`18p` to :math:`18p+17` run through partition ``u_part<p>``, and chains
-144 to 155 through the top's own registers.
+20p to 20p + 19 run through partition ``u_part<p>``, and chains 160 to 177
+through the top's own registers.
 
 Both streams use a valid/ready handshake. A transfer takes place on a rising
 edge of ``clk`` at which valid and ready are both high. Valid, once asserted by

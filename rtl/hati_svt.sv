@@ -546,7 +546,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[0]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[17:0]),
+    .scan_in         (scan_in[PART_CHAINS*0 +: PART_CHAINS]),
     .scan_out        (part_scan_out[0])
   );
 
@@ -572,7 +572,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[1]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[35:18]),
+    .scan_in         (scan_in[PART_CHAINS*1 +: PART_CHAINS]),
     .scan_out        (part_scan_out[1])
   );
 
@@ -598,7 +598,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[2]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[53:36]),
+    .scan_in         (scan_in[PART_CHAINS*2 +: PART_CHAINS]),
     .scan_out        (part_scan_out[2])
   );
 
@@ -624,7 +624,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[3]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[71:54]),
+    .scan_in         (scan_in[PART_CHAINS*3 +: PART_CHAINS]),
     .scan_out        (part_scan_out[3])
   );
 
@@ -650,7 +650,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[4]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[89:72]),
+    .scan_in         (scan_in[PART_CHAINS*4 +: PART_CHAINS]),
     .scan_out        (part_scan_out[4])
   );
 
@@ -676,7 +676,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[5]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[107:90]),
+    .scan_in         (scan_in[PART_CHAINS*5 +: PART_CHAINS]),
     .scan_out        (part_scan_out[5])
   );
 
@@ -702,7 +702,7 @@ module hati_svt
     .st_err_floor    (st_err_floor[6]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[125:108]),
+    .scan_in         (scan_in[PART_CHAINS*6 +: PART_CHAINS]),
     .scan_out        (part_scan_out[6])
   );
 
@@ -728,12 +728,12 @@ module hati_svt
     .st_err_floor    (st_err_floor[7]),
     .scan_en         (scan_en),
     .scan_mode       (scan_mode),
-    .scan_in         (scan_in[143:126]),
+    .scan_in         (scan_in[PART_CHAINS*7 +: PART_CHAINS]),
     .scan_out        (part_scan_out[7])
   );
   // ---------------------------------------------------------------- scan outputs
 
-  // The top's own chains 144 to 155 are stitched by the layout flow
+  // The top's own chains, above the partitions', are stitched by the layout flow
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_scan
     assign scan_out[PART_CHAINS*p +: PART_CHAINS] = part_scan_out[p] & {PART_CHAINS{scan_mode}};
   end

@@ -28,8 +28,8 @@ package svt_pkg;
 
   // ---------------------------------------------------------------- scan
 
-  localparam int PART_CHAINS     = 18;
-  localparam int TOP_CHAINS      = 12;
+  localparam int PART_CHAINS     = 20;
+  localparam int TOP_CHAINS      = 18;
   localparam int SCAN_CHAINS     = NUM_PARTITIONS * PART_CHAINS + TOP_CHAINS;
 
   // ---------------------------------------------------------------- partition datapath

@@ -102,8 +102,8 @@ module hati_svt_tb;
 
   logic         scan_en;
   logic         scan_mode;
-  logic [155:0] scan_in;
-  wire  [155:0] scan_out;
+  logic [177:0] scan_in;
+  wire  [177:0] scan_out;
 
   hati_svt dut (
     .clk           (clk),
