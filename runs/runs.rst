@@ -1,0 +1,20 @@
+.. ============================================================================
+.. runs.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+==============
+Hati-SVT runs
+==============
+
+1 Table of runs
+===============
+
+Each run that decided something is listed below, with the stage it reached
+and its figures at that stage. Setup and hold figures are worst slacks at the
+slow and fast corners, in ns. A record of each run stands beside this file.
+
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
+Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area um2  Record
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
+001 svt_part   1a672ff   synthesis  -0.160  -42.2    n/a     n/a      n/a   8,820     001_first_synthesis
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
