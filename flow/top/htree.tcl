@@ -1,0 +1,205 @@
+# ============================================================================
+# htree.tcl  Scripted H-tree from the clock pin to the partition taps
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+open_stage 3_place
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block       [ord::get_db_block]
+set clock_port  [$block findBTerm clk]
+set clock_net   [$clock_port getNet]
+set htree_cell  BUFx12f_ASAP7_75t_L
+set leaf_cell   BUFx4_ASAP7_75t_L
+
+# ---------------------------------------------------------------- geometry
+
+lassign [strip_box] strip_bottom strip_top
+set strip_middle [expr {($strip_bottom + $strip_top) / 2.0}]
+for {set column 0} {$column < $columns} {incr column} {
+    lappend column_x [column_centre $column]
+}
+set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+                 [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set port_x [microns $port_x]
+set core_bottom [microns [[$block getCoreArea] yMin]]
+
+proc row_y {offset} {
+    expr {$::strip_middle + $offset * $::row_height}
+}
+
+# insert_buffer drives the given loads, which must all be on one net.
+proc drive {name cell loads x y} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name \
+                    -location [list $x $y]]
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    place_fixed $inst $x $y
+    return $inst
+}
+
+proc input_pin {inst} {
+    get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+# ---------------------------------------------------------------- loads of the port clock
+
+# The port net reaches clock gates, the divider, the scan clock mux and
+# the free-running registers of the distributor, the register file and
+# the reset unit. Each load joins the column nearest to it.
+proc nearest_column {x} {
+    set best 0
+    for {set column 1} {$column < $::columns} {incr column} {
+        if {abs($x - [lindex $::column_x $column]) < abs($x - [lindex $::column_x $best])} { set best $column }
+    }
+    return $best
+}
+
+set clock_mux [[lindex [lmap iterm [$clock_net getITerms] {
+    expr {[string match *u_clock_mux* [[$iterm getInst] getName]] ? $iterm : [continue]}
+}] 0] getInst]
+
+# The divider is the flop that feeds the scan clock mux through inverters.
+proc feeding_flop {inst depth} {
+    if {$depth == 0} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set source [$driver getInst]
+            if {[[$source getMaster] findMTerm CLK] ne "NULL" && [[$source getMaster] findMTerm ENA] eq "NULL"} { return $source }
+            if {[llength [$source getITerms]] <= 4} {
+                set found [feeding_flop $source [expr {$depth - 1}]]
+                if {$found ne ""} { return $found }
+            }
+        }
+    }
+    return ""
+}
+set divider [feeding_flop $clock_mux 3]
+puts "H-tree: scan clock mux [$clock_mux getName], divider [$divider getName]"
+
+set gates    [dict create]
+set leaves   [dict create]
+set early    {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    set name [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]]
+    lassign [$iterm getAvgXY] found x y
+    set column [nearest_column [microns $x]]
+    if {$inst eq $divider || $inst eq $clock_mux} {
+        lappend early $name
+    } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        dict lappend gates $column $name
+    } else {
+        dict lappend leaves $column $name
+    }
+}
+
+# ---------------------------------------------------------------- gate size
+
+# The RTL wraps the smallest clock gate, which takes over 100 ps to drive
+# a leaf tree's root. Every branch gate is raised to the same larger size,
+# so that all branches keep equal cells.
+set gate_cell ICGx4_ASAP7_75t_R
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+        set box [$inst getBBox]
+        $inst swapMaster [[ord::get_db] findMaster $gate_cell]
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            place_fixed $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [$box yMin]]
+        }
+    }
+}
+
+# ---------------------------------------------------------------- leaf drivers
+
+# Free-running registers hang behind a buffer at their column centre, in
+# the place of a clock gate, so their branch has the same depth as the
+# gated ones.
+set column_loads [dict create]
+dict for {column pins} $leaves {
+    set inst [drive htree_leaf$column $leaf_cell $pins [lindex $column_x $column] [row_y -1]]
+    dict lappend column_loads $column [input_pin $inst]
+    lappend leaf_nets [[output_net $inst] getName]
+}
+dict for {column pins} $gates {
+    dict lappend column_loads $column {*}$pins
+}
+
+
+# ---------------------------------------------------------------- H-tree
+
+set column_nets {}
+set half_loads [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+    set inst [drive htree_column$column $htree_cell [dict get $column_loads $column] [lindex $column_x $column] [row_y 1]]
+    dict lappend half_loads [expr {$column / 2}] [input_pin $inst]
+    lappend column_nets [[output_net $inst] getName]
+}
+
+set half_nets {}
+set root_loads {}
+foreach half {0 1} {
+    set inst [drive htree_half$half $htree_cell [dict get $half_loads $half] [lindex $half_x $half] [row_y 1]]
+    lappend root_loads [input_pin $inst]
+    lappend half_nets [[output_net $inst] getName]
+}
+
+# The divider and the test input of the scan clock mux take the root
+# clock, so the AXI branch starts two levels early and has room for the
+# divider, the mux and the long way to the calibration table.
+set root  [drive htree_root $htree_cell [concat $root_loads $early] $root_x [row_y 1]]
+set trunk [drive htree_trunk $htree_cell [input_pin $root] $port_x [expr {$core_bottom + 2 * $row_height}]]
+set root_net  [[output_net $root] getName]
+set trunk_net [[output_net $trunk] getName]
+
+# ---------------------------------------------------------------- layers
+
+# Trunk and taps run north and south on M7, the arms east and west on M6,
+# all at double width and spacing.
+create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.08 M7 0.08}
+foreach net [concat $trunk_net $root_net $half_nets $column_nets] {
+    assign_ndr -ndr htree -net $net
+}
+set_net_routing -layers M7-M7 [get_nets $trunk_net]
+set_net_routing -layers M6-M6 [get_nets [concat $root_net $half_nets $column_nets]]
+
+set tap_nets {}
+foreach inst [partitions] {
+    set net [[$inst findITerm clk] getNet]
+    lappend tap_nets [$net getName]
+    assign_ndr -ndr htree -net [$net getName]
+}
+set_net_routing -layers M7-M7 [get_nets $tap_nets]
+
+# ---------------------------------------------------------------- legalize
+
+detailed_placement
+check_placement
+
+set report [open $build_dir/reports/htree_cells.txt w]
+foreach inst [$block getInsts] {
+    if {![string match htree_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    puts $report [format "%-20s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+close $report
+
+# The nets that the leaf tree builder may buffer
+set fd [open $build_dir/reports/leaf_nets.txt w]
+puts $fd [join $leaf_nets \n]
+close $fd
+
+save_stage 4_htree
