@@ -311,3 +311,115 @@ total, against 72                                           69
 
 A symbol takes 3,984 x 3 = 11,952 cycles at ingress, and its last vector
 leaves about 70 cycles later, against 13,600.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition outline is derived from its synthesized area. The first
+synthesis gives 5,361 um2 of standard cells and 3,511 um2 of macros. The scan
+flip-flops that replace the plain ones add 464 um2, and the tree, hold and
+repeater cells add about 6% of the cell area. At the target of 53%, counted as
+standard cells and macros over the core, the core is
+
+    ((5,361 + 464) x 1.06 + 3,511) / 0.53 = 18,270 um2,
+
+which the floorplan script rounds to a core of 144.72 x 128.52 um, on whole
+rows and sites, in a die of 146.88 x 130.68 um. The first estimate of the
+plan, 130 x 115 um, assumed 27,000 cells and is too small for the 38,357 that
+synthesis gives.
+
+The partition is drawn as a north-row partition (R0), with every signal pin on
+its south edge, which faces the strip. The two ``fakeram_256x128`` macros
+stand back to back at the middle of the north edge, the estimate's high word
+with its pins facing west and the steering vector with its pins facing east.
+The ``fakeram_256x64`` sits in the north-west corner facing east, so both
+halves of the estimate share one channel of logic. The tone queue and the MAC
+sit along the south edge, and the refresh between them and the macros.
+
+7.2 Top
+-------
+
+The partitions stand in two rows of four with plain channels of 10 um
+between them. The north row is placed R0 and the south row MX, so every
+partition's pins face the strip of top logic that runs east to west between
+the rows. The strip is 40 um tall. At 30 um, global routing overflowed along
+the partitions' pin edges. The distributor, its input register and the
+calibration table sit at the west end of the strip beside the decoder pins,
+the egress arbiter at the east end beside the precoder pins, and
+``svt_axi_regs``, ``svt_clock_reset`` and the root of the clock tree at the
+middle, fed from the south pins through the central channel. Each column's
+``svt_strip_stage`` sits at the column centre.
+
+8 Clock distribution
+====================
+
+A scripted H-tree on M6 and M7 runs from ``clk`` at the south edge through the
+central channel to the root at the strip's centre. It splits east and west on
+M6 to the centres of the two halves, again to the four column centres, and
+runs on M7 north and south to one tap per partition, at the partition's clock
+pin. Each partition branch has its clock gate (``u_gate_part<p>``) at its
+column centre, and the top logic hangs on gated branches of the same depth,
+so every branch has the same cells. The top leaves are balanced to the
+partitions' own mean insertion, so ports between the levels see only OCV.
+
+A partition branch is enabled while a tone or a flush is in flight to it,
+while the partition asserts ``st_busy``, and during reset. With no traffic
+only the trunk above the gates toggles.
+
+The following table gives the clock targets.
+
+=================================== ===========
+Target                              Limit
+=================================== ===========
+tap arrivals, SS and FF             within 20 ps
+insertion delay, ``clk``            600 ps
+insertion delay, ``axi_clk``        700 ps
+flat skew                           100 ps
+=================================== ===========
+
+9 Power and layers
+==================
+
+Partitions route signals on M1 to M5, with their grid and supply pins on M5.
+The top routes signals on M1 to M7 and adds an M8 and M9 mesh fed from
+flip-chip bump points over the die, which are declared as the grid's
+sources. The static IR-drop limit of 3% of the supply is shared between the
+levels, because their drops add: 1.0% inside a partition, measured from its
+M5 pins, and 2.0% at the top, measured from the bumps to the partitions' pins
+and the top's cells. For the analysis each ``fakeram_256x128`` is taken at
+4 mW and each ``fakeram_256x64`` at 2.5 mW.
+
+10 Scan
+=======
+
+Every register but the ten reset synchronizer flip-flops is a scan
+flip-flop, and every clock gate is open in scan mode. Chains hold at most 400
+flip-flops and stay inside one level. The first synthesis gives 6,358
+registers a partition and 5,668 at the top, so the partition has 20 chains and
+the top 18, at most 318 and 315 flip-flops a chain, with over 20% headroom.
+Scan outputs are held low outside ``scan_mode``.
+
+11 Partition port budgets
+=========================
+
+One set of port budgets holds for all eight placements of the partition.
+Budgets count from the mean clock arrival at the registers, so the insertion
+delay cancels and only OCV on the clock paths remains. The following table
+gives the share of the 1.0 ns period that is spent outside the partition.
+
+=============================================== ========= =========
+Ports                                           Max (ps)  Min (ps)
+=============================================== ========= =========
+``ti_*``, ``cfg_*``, ``rst_n`` inputs           400       30
+``vo_ready`` input                              400       30
+``vo_*``, ``ti_credit``, ``st_*`` outputs       400       0
+=============================================== ========= =========
+
+Each budget leaves 600 ps inside the partition for its port register's path,
+and the top has 400 ps from its column register to the partition pin, which
+covers the longest strip wire from the column centre to the farthest
+partition pin (about 150 um) with repeaters. The flat timing of both levels on
+extracted parasitics proves the budgets at every placement.
