@@ -70,7 +70,8 @@
       "+test=reset_axi",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_phase",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -125,8 +125,9 @@ class Case:
         self.emit(OP_RESET, low, payload)
         self.model.advance(max(low, 4) + delay + 20)
 
-    def ready(self, percent, seed=1):
-        self.emit(OP_READY, 0, (percent & 0xFF) | ((seed & 0xFFFF_FFFF) << 16))
+    def ready(self, percent, seed=1, hold=0):
+        self.emit(OP_READY, 0, (percent & 0xFF) | ((seed & 0xFFFF_FFFF) << 16)
+                  | ((hold & 0xFFFF_FFFF) << 48))
 
     def mark(self, marker):
         self.emit(OP_MARK, 0, marker & 0xFF)
@@ -855,6 +856,69 @@ def case_reset_both():
 
 
 # ============================================================================
+# sweep
+# ============================================================================
+
+SWEEP_PAIRS = ((0, 1), (2, 3), (4, 5), (6, 7))
+SWEEP_CAL = (1024, 700, 512, 350, 256, 180, 128, 90, 64, 45, 32, 22, 16, 11, 8, 4)
+STALL_CYCLES = 1500
+STALL_GROUPS = 6
+
+
+def case_sweep():
+    case = Case("sweep")
+    rng = Random(0x5E7_000A)
+
+    # Station s spans 1024 >> s, down to a few LSBs
+    channels = [random_channel(rng, (1024 >> s) * 2 // 5, 1024 >> s) for s in range(8)]
+    traffic = Traffic(case, rng, channels)
+    setup(case, mu=0xC0, enable=False)
+    for segment, magnitude in enumerate(SWEEP_CAL):
+        write_cal(case, segment, random_cal(rng, magnitude * 9 // 10, magnitude * 11 // 10))
+    case.write(svt.ADDR_CTRL, 1)
+
+    # Every entry of every partition, first use since the power-up reset
+    for sta_a, sta_b in SWEEP_PAIRS:
+        for group in range(256):
+            traffic.group(group, sta_a, sta_b)
+    case.settle()
+
+    # Last tone left out right behind a used tone
+    for partition in range(8):
+        group = svt.group_of(partition, 20)
+        sta_a, sta_b = rng.pair()
+        other = (sta_b + 1 + rng.below(6)) % 8
+        if other == sta_a:
+            other = (other + 1) % 8
+        traffic.group(group, sta_a, sta_b, positions=range(15))
+        traffic.send(16 * group + 15, other, None)
+        group = svt.group_of(partition, 21)
+        traffic.group(group, sta_a, None, positions=range(15))
+        traffic.send(16 * group + 15, sta_a, sta_b, gap=1)
+    case.settle()
+
+    # One partition's groups back to back with the precoder stalled, so that
+    # its queue fills and the distributor runs out of credits
+    for partition in range(8):
+        case.ready(0, hold=STALL_CYCLES)
+        for local in range(8, 8 + STALL_GROUPS):
+            sta_a, sta_b = rng.pair()
+            traffic.group(svt.group_of(partition, local), sta_a, sta_b)
+        case.wait_idle()
+    case.check_counters()
+
+    # Every entry again after a core reset, with a small step and slots swapped
+    case.reset(core=True, axi=False)
+    case.segment()
+    case.write(svt.ADDR_MU, 0x10)
+    for sta_b, sta_a in SWEEP_PAIRS:
+        for group in range(256):
+            traffic.group(group, sta_a, sta_b, positions=range(8, 16))
+    case.settle()
+    return case
+
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -868,6 +932,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_axi": case_reset_axi,
     "reset_both": case_reset_both,
+    "sweep": case_sweep,
 }
 
 

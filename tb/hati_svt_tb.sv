@@ -193,6 +193,7 @@ module hati_svt_tb;
 
   // precoder pattern
   int           ready_percent;
+  longint       ready_hold_until;
   logic [31:0]  ready_state;
   logic [31:0]  axi_state;
 
@@ -299,8 +300,10 @@ module hati_svt_tb;
   initial begin : sampler
     logic   last_axi_clk;
     longint quiet_since;
+    longint scan_since;
     last_axi_clk = 1'b0;
     quiet_since  = 0;
+    scan_since   = -10;
     @(posedge clk);
     forever begin
       @(negedge clk);
@@ -340,13 +343,19 @@ module hati_svt_tb;
         if (pre_valid === 1'b1 && $isunknown(pre_data))
           fail($sformatf("unknown pre_data %h", pre_data));
       end
-      if (scan_out !== '0)
+      if (scan_mode !== 1'b1 && scan_out !== '0)
         fail($sformatf("scan_out is %h outside scan mode", scan_out));
 
       // divided clock: toggles every cycle unless both resets stop it low
+      // and follows clk itself in scan mode
       if (rst_n !== 1'b1 || axi_rst_n !== 1'b1)
         quiet_since = cycle;
-      if (cycle > 8) begin
+      if (scan_mode !== 1'b0) begin
+        scan_since  = cycle;
+        quiet_since = cycle;
+        if (axi_clk_out !== 1'b0)
+          fail($sformatf("axi_clk_out is %b with clk low in scan mode", axi_clk_out));
+      end else if (cycle > 8 && cycle > scan_since + 1) begin
         if ($isunknown(axi_clk_out))
           fail("axi_clk_out is unknown");
         else if (axi_clk_out === 1'b1 && last_axi_clk === 1'b1)
@@ -382,6 +391,8 @@ module hati_svt_tb;
       at_drive();
       if (ready_forced) begin
         pre_ready = (cycle % BACKPRESSURE_PERIOD) >= BACKPRESSURE_STALL;
+      end else if (cycle < ready_hold_until) begin
+        pre_ready = 1'b0;
       end else if (ready_percent == 0) begin
         pre_ready = 1'b1;
       end else begin
@@ -753,6 +764,8 @@ module hati_svt_tb;
         if (!ready_forced) begin
           ready_percent = event_word[7:0];
           ready_state   = event_word[47:16];
+          if (event_word[79:48] != 0)
+            ready_hold_until = cycle + longint'(event_word[79:48]);
         end
       end
       OP_MARK: begin
@@ -994,6 +1007,110 @@ module hati_svt_tb;
       axi_collide(d);
     if (collisions == 0)
       $display("note: no read and write of one address were accepted in one cycle");
+
+    // a second write waiting behind an untaken response
+    for (int hold = 0; hold < 4; hold++)
+      axi_write_behind(ADDR_MU, 32'h0000_0031 + hold, 32'h0000_00c4 + hold, hold);
+
+    // register access in scan mode with scan_en low
+    scan_access();
+  endtask
+
+  // AXI4-Lite lets the master present the next write before it takes the
+  // previous response, so the slave must hold it off until bready.
+  task automatic axi_write_behind(input logic [11:0] address, input logic [31:0] first,
+                                  input logic [31:0] second, input int hold);
+    bit first_taken;
+    bit response_taken;
+    bit second_taken;
+    int waited;
+    at_axi_drive();
+    s_axi_awaddr  = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata   = first;
+    s_axi_wstrb   = 4'hf;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b0;
+    first_taken    = 1'b0;
+    response_taken = 1'b0;
+    second_taken   = 1'b0;
+    waited         = 0;
+    while (!second_taken) begin
+      at_axi_drive();
+      waited++;
+      if (waited > AXI_LIMIT_CYCLES)
+        fatal($sformatf("write behind a held response to %h not completed", address));
+      if (smp_cycle != cycle - 1)
+        continue;
+      if (smp_awvalid === 1'b1 && smp_awready === 1'b1) begin
+        if (!first_taken) begin
+          first_taken  = 1'b1;
+          s_axi_wdata  = second;
+          waited       = 0;
+        end else begin
+          if (!response_taken)
+            fail($sformatf("second write to %h accepted before the first response was taken", address));
+          second_taken = 1'b1;
+        end
+      end
+      if (smp_bvalid === 1'b1 && smp_bready === 1'b1)
+        response_taken = 1'b1;
+      if (first_taken && !response_taken && smp_bvalid === 1'b1 && waited > hold)
+        s_axi_bready = 1'b1;
+      if (response_taken)
+        s_axi_bready = 1'b0;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+
+    // second response
+    waited = 0;
+    s_axi_bready = 1'b1;
+    do begin
+      at_axi_drive();
+      waited++;
+      if (waited > AXI_LIMIT_CYCLES)
+        fatal($sformatf("second write to %h got no response", address));
+    end while (!(smp_cycle == cycle - 1 && smp_bvalid === 1'b1 && smp_bready === 1'b1));
+    s_axi_bready = 1'b0;
+    axi_writes += 2;
+    expect_register(address, second, "second write behind a held response");
+  endtask
+
+  // In scan mode the AXI domain runs on clk, so the master follows
+  // axi_clk_out at the full rate. Core-domain registers are left out,
+  // because their copy is taken on the divided clock.
+  task automatic scan_access();
+    logic [31:0] data;
+    longint      accepted_at;
+    logic [31:0] words [4];
+    repeat (4) at_drive();
+    scan_en   = 1'b0;
+    scan_mode = 1'b1;
+    repeat (4) at_drive();
+    for (int k = 0; k < 8; k++) begin
+      if (axi_clk_out !== 1'b1)
+        fail($sformatf("axi_clk_out is %b with clk high in scan mode", axi_clk_out));
+      at_drive();
+    end
+
+    axi_write(ADDR_MU, 32'h0000_005c, 4'hf);
+    expect_register(ADDR_MU, 32'h0000_005c, "MU in scan mode");
+    for (int k = 0; k < 4; k++) begin
+      words[k] = {4'h0, 12'(16 * k + 3), 4'h0, 12'(-64 * k - 5)};
+      axi_write(12'h100 + 12'(16 * 6 + 4 * k), words[k], 4'hf);
+    end
+    for (int k = 0; k < 4; k++)
+      expect_register(12'h100 + 12'(16 * 6 + 4 * k), words[k], "calibration in scan mode");
+    axi_write(ADDR_MU, 32'h0000_0041, 4'b0001);
+    axi_read(ADDR_MU, 1'b0, data, accepted_at);
+    if (data !== 32'h0000_0041)
+      fail($sformatf("MU reads %h in scan mode, expected 00000041", data));
+
+    at_drive();
+    scan_mode = 1'b0;
+    repeat (AXI_SETTLE_CYCLES) at_drive();
+    expect_register(ADDR_MU, 32'h0000_0041, "MU after scan mode");
   endtask
 
   task automatic axi_collide(input int read_delay);
@@ -1205,6 +1322,7 @@ module hati_svt_tb;
     event_index        = 0;
     smp_cycle          = -1;
     ready_percent      = 0;
+    ready_hold_until   = 0;
     ready_state        = 32'h1;
     axi_state          = 32'h2545_f491;
     symbol             = -1;
