@@ -1,0 +1,37 @@
+# ============================================================================
+# tools.mk  Tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+THREADS ?= 8
+CPUS    ?= 0-7
+PINNED  := taskset -c $(CPUS)
+
+# ---------------------------------------------------------------- synthesis
+
+# $(SYNTHESIZE) TOP OUT_DIR SDC FILE_LIST
+SYNTHESIZE     = THREADS=$(THREADS) SYNTH_DERATE=$(SYNTH_DERATE) $(PINNED) gatesyn tools/synth.tcl
+SYNTH_DERATE  ?= 1.10
+
+# Cells, registers, area and slack of the run
+SYNTH_SUMMARY  = grep -E "FLOW-04[0-2]"
+
+# ---------------------------------------------------------------- layout
+
+# $(LAYOUT) LOG SCRIPT
+LAYOUT         = $(PINNED) laypnr -no_init -no_splash -exit -threads $(THREADS) -log
+
+# Stage hooks that hold options of the layout tool's own
+export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+
+# ---------------------------------------------------------------- equivalence
+
+# $(EQUIVALENCE) WORK_DIR RTL_FILE_LIST NETLIST STAGES_DIR
+EQUIVALENCE    = THREADS=$(THREADS) CPUS=$(CPUS) tools/equivalence.sh
+EQUIVALENCE_FILES = tools/equivalence.sh tools/$(DESIGN).eqcheck.yaml
+
+# ---------------------------------------------------------------- versions
+
+TOOL_VERSIONS  = { gatesyn --version; laypnr --version; eqcheck --version; echo; } 2>/dev/null
+
+tool-versions:
+	@$(TOOL_VERSIONS)
