@@ -8,9 +8,9 @@ design  = "designs/svt_part.json"
 # ---------------------------------------------------------------- files
 
 [files]
-synth = "build/svt_part/synth/svt_part.v"
-def   = "build/svt_part/final/svt_part.def"
-gds   = "build/svt_part/final/svt_part.gds"
+synth = "build/svt_part/synth.v"
+def   = "build/svt_part/9_fill.def"
+gds   = "build/svt_part/svt_part.gds"
 
 # ---------------------------------------------------------------- modes
 
@@ -21,6 +21,25 @@ sdc  = ["constraints/svt_part_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/svt_part_shift.sdc"]
+
+# ---------------------------------------------------------------- port budgets
+
+# One set for all eight placements, counted from the mean clock arrival
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.03, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.3, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
 
 # ---------------------------------------------------------------- macros
 

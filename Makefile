@@ -1,0 +1,143 @@
+# ============================================================================
+# Makefile  Hati-SVT partition build, from RTL to hand-off views
+# ============================================================================
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := help
+
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+        gds-part views-part part signoff-part clean-part tool-versions FORCE
+
+DESIGN      := svt_part
+B           ?= build/$(DESIGN)
+STAMPS      := $(B)/stamps
+DESIGN_DIR  := flow/$(DESIGN)
+SDC_FUNC    := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc
+RTL_DIR     ?= rtl
+RTL_FILES    = $(RTL_DIR)/svt_pkg.sv $(sort $(wildcard $(RTL_DIR)/part_*.sv)) $(RTL_DIR)/svt_part.sv \
+               $(RTL_DIR)/svt_sram_256x128.sv $(RTL_DIR)/svt_sram_256x64.sv $(RTL_DIR)/svt_clock_gate.sv
+
+export DESIGN DESIGN_DIR SDC_FUNC SDC_SHIFT THREADS
+export BUILD_DIR := $(B)
+
+help:
+	@echo "make synth-part         synthesis and cell counts by unit"
+	@echo "make place-part         floorplan, grid, scan swap, global placement, scan stitch and checks"
+	@echo "make equivalence-part   equivalence of the placed netlist with the RTL"
+	@echo "make route-part         placement finish, clock tree and routing"
+	@echo "make gds-part           fill and the merged GDS"
+	@echo "make views-part         LEF, Liberty at each corner, netlist and SPEF for the top"
+	@echo "make part               all of the above"
+	@echo "make signoff-part       the sign-off run of the partition"
+	@echo "make clean-part         removes $(B)"
+
+# ---------------------------------------------------------------- content stamps
+
+# A stage runs again only when the content of its inputs changes: each
+# stamp holds the inputs' checksums and is rewritten only when they differ.
+SETTINGS_WORDS := $(SYNTH_DERATE) $(shell $(TOOL_VERSIONS))
+
+$(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(INPUTS_$*)); echo '$(SETTINGS_WORDS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+FORCE:
+
+LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
+
+# ---------------------------------------------------------------- synthesis
+
+INPUTS_synth := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+
+$(B)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(B)/logs
+	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
+	$(SYNTHESIZE) $(DESIGN) $(B) $(SDC_FUNC) $(B)/rtl_files.txt > $(B)/logs/synth.log 2>&1 || { tail -20 $(B)/logs/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(B)/logs/synth.log
+
+synth-part: $(B)/synth.v
+
+# ---------------------------------------------------------------- layout stages
+
+INPUTS_floorplan    := $(B)/synth.v flow/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(DESIGN_DIR)/pins.tcl $(LAYOUT_COMMON)
+INPUTS_power_grid   := $(B)/1_floorplan.def flow/power_grid.tcl $(DESIGN_DIR)/grid.tcl $(LAYOUT_COMMON)
+INPUTS_scan_swap    := $(B)/2_grid.def flow/scan_swap.tcl $(LAYOUT_COMMON)
+INPUTS_global_place := $(B)/3_scan_swap.def flow/global_place.tcl flow/checks.tcl $(LAYOUT_COMMON)
+INPUTS_scan_stitch  := $(B)/4_global_place.def flow/scan_stitch.tcl flow/checks.tcl $(DESIGN_DIR)/scan.tcl $(LAYOUT_COMMON)
+INPUTS_place_finish := $(B)/5_scan_stitch.def flow/place_finish.tcl $(LAYOUT_COMMON)
+INPUTS_clock_tree   := $(B)/6_place_finish.def flow/clock_tree.tcl $(LAYOUT_COMMON)
+INPUTS_route        := $(B)/7_clock_tree.def flow/route.tcl $(LAYOUT_COMMON)
+INPUTS_fill         := $(B)/8_route.def flow/fill.tcl $(LAYOUT_COMMON)
+
+define layout_stage
+$(B)/$(1).def: $(STAMPS)/$(2).sha
+	@mkdir -p $(B)/logs
+	$(LAYOUT) $(B)/logs/$(1).log flow/$(2).tcl > /dev/null || { tail -30 $(B)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan))
+$(eval $(call layout_stage,2_grid,power_grid))
+$(eval $(call layout_stage,3_scan_swap,scan_swap))
+$(eval $(call layout_stage,4_global_place,global_place))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch))
+$(eval $(call layout_stage,6_place_finish,place_finish))
+$(eval $(call layout_stage,7_clock_tree,clock_tree))
+$(eval $(call layout_stage,8_route,route))
+$(eval $(call layout_stage,9_fill,fill))
+
+floorplan-part: $(B)/1_floorplan.def
+place-part:     $(B)/5_scan_stitch.def
+finish-part:    $(B)/6_place_finish.def
+cts-part:       $(B)/7_clock_tree.def
+route-part:     $(B)/8_route.def
+
+# ---------------------------------------------------------------- equivalence
+
+INPUTS_equivalence := $(B)/5_scan_stitch.v $(B)/synth.v $(RTL_FILES) $(EQUIVALENCE_FILES)
+
+$(B)/equivalence/passed: $(STAMPS)/equivalence.sha
+	rm -f $@
+	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
+	$(EQUIVALENCE) $(B)/equivalence $(B)/rtl_files.txt $(B)/5_scan_stitch.v $(B)/stages > $(B)/logs/equivalence.log 2>&1 || { tail -20 $(B)/logs/equivalence.log; exit 1; }
+	touch $@
+
+$(B)/5_scan_stitch.v: $(B)/5_scan_stitch.def
+
+equivalence-part: $(B)/equivalence/passed
+
+# ---------------------------------------------------------------- GDS
+
+INPUTS_gds := $(B)/9_fill.def flow/gds.py
+
+$(B)/$(DESIGN).gds: $(STAMPS)/gds.sha
+	$(PINNED) klayout -zz -rd def_file=$(B)/9_fill.def -rd out=$@ -rd design=$(DESIGN) -r flow/gds.py > $(B)/logs/gds.log 2>&1 || { tail -20 $(B)/logs/gds.log; exit 1; }
+
+gds-part: $(B)/$(DESIGN).gds
+
+# ---------------------------------------------------------------- views
+
+VIEW_CORNERS := fast typical slow
+INPUTS_views := $(B)/9_fill.def flow/views.tcl $(LAYOUT_COMMON)
+
+$(B)/views/$(DESIGN).lef: $(STAMPS)/views.sha
+	@mkdir -p $(B)/views
+	$(foreach corner,$(VIEW_CORNERS),CORNERS=$(corner) $(LAYOUT) $(B)/logs/views_$(corner).log flow/views.tcl > /dev/null || { tail -20 $(B)/logs/views_$(corner).log; exit 1; };)
+
+views-part: $(B)/views/$(DESIGN).lef
+
+part: place-part equivalence-part route-part gds-part views-part
+
+signoff-part: part
+	signoff run signoff/$(DESIGN).toml
+
+clean-part:
+	rm -rf $(B)
+
+# ---------------------------------------------------------------- top level
+
+include flow/top.mk
