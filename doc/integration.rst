@@ -1,0 +1,64 @@
+.. ============================================================================
+.. integration.rst  Notes for chip integration of Hati-SVT
+.. ============================================================================
+
+=============================
+Hati-SVT integration notes
+=============================
+
+1 Hand-off views
+================
+
+Hati-SVT is delivered as one hardened block, ``hati_svt``, that contains
+eight copies of the hardened partition ``svt_part``. Every view is rebuilt by
+``make`` from this repository. The following table lists them.
+
+=================== ============================================ ==================
+View                File                                         Make target
+=================== ============================================ ==================
+Partition GDS       ``build/svt_part/svt_part.gds``              ``gds-part``
+Partition abstract  ``build/svt_part/views/svt_part.lef``        ``views-part``
+Partition timing    ``build/svt_part/views/svt_part_<c>.lib``    ``views-part``
+Partition netlist   ``build/svt_part/views/svt_part.v``          ``views-part``
+Partition SPEF      ``build/svt_part/views/svt_part_<c>.spef``   ``views-part``
+Top GDS             ``build/hati_svt/hati_svt.gds``              ``gds-top``
+Top constraints     ``constraints/hati_svt_{func,shift}.sdc``    none
+=================== ============================================ ==================
+
+The corner ``<c>`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` or ``fast``
+(FF). Each partition timing view is written in a session with only its own
+corner loaded, from constraints without driving cells, so that the fast view
+never carries slow clock-to-output delays. The SRAMs are the kit's
+``fakeram`` macros, which have a typical view only and no drawn layout, so
+their timing is an estimate and their area in the GDS is an empty box.
+
+2 Clocks and resets
+===================
+
+The block has one clock input. ``clk`` runs at 1.0 GHz in functional mode and
+at 100 MHz as the scan clock in shift mode. The AXI clock is ``clk`` divided by
+two inside the block and is forwarded on ``axi_clk_out``, so the AXI4-Lite
+master must be clocked from ``axi_clk_out`` and time its signals against it.
+There are no asynchronous clock domains.
+
+Both reset pins are asynchronous inputs, sampled by five-stage synchronizers
+on ``clk``. Each must be held low for at least 4 cycles of ``clk``, and
+``clk`` must run during reset. The AXI clock stops low while both resets are
+asserted and restarts two core cycles before either domain leaves reset.
+
+3 Test
+======
+
+``scan_mode`` high opens every clock gate and clocks the AXI domain from
+``clk``. ``scan_en`` selects shift. There are 178 chains: chains ``20p`` to
+``20p + 19`` run through partition ``u_part<p>`` and chains 160 to 177
+through the top's own registers. Each chain holds at most 320 flip-flops.
+Scan outputs are low whenever ``scan_mode`` is low.
+
+4 Physical
+==========
+
+The top routes signals on M1 to M7 and carries the supply mesh on M8 and M9,
+which is fed from bump points over the whole die. The partitions route on M1
+to M5 with their supply pins on M5. The static IR-drop budget of 3% is split
+as 2% at the top and 1% inside each partition.
