@@ -41,8 +41,12 @@ proc port_input_net {port} {
         return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     lassign [pin_place $bterm] x y
-    set buffer [new_cell $buffer_master "scan_input_buffer_$port" $x $y]
-    set inner [new_net "${port}_buffered"]
+
+    # Bus brackets stay out of the new names, since the timer would read
+    # them as a bit of a bus and leave the nets' parasitics unmatched.
+    set plain [string map {[ _ ] {}} $port]
+    set buffer [new_cell $buffer_master "scan_input_buffer_$plain" $x $y]
+    set inner [new_net "${plain}_buffered"]
     foreach load $loads {
         $load disconnect
         $load connect $inner
