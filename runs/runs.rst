@@ -13,8 +13,9 @@ Each run that decided something is listed below, with the stage it reached
 and its figures at that stage. Setup and hold figures are worst slacks at the
 slow and fast corners, in ns. A record of each run stands beside this file.
 
-=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
 Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area um2  Record
-=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
 001 svt_part   1a672ff   synthesis  -0.160  -42.2    n/a     n/a      n/a   8,820     001_first_synthesis
-=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ====================
+002 svt_part   be648f3   sign-off   -0.004  -0.004   -0.006  0        0     19,194    002_partition_signoff_1
+=== ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
