@@ -15,52 +15,57 @@ module part_cmul
   output logic signed [CMUL_P_WIDTH-1:0] p_im
 );
 
-  localparam int PRODUCT_WIDTH = CMUL_A_WIDTH + CMUL_B_WIDTH;
+  localparam int TERM_WIDTH = CMUL_A_WIDTH + 1;
 
-  // ---------------------------------------------------------------- products
+  // ---------------------------------------------------------------- operands
 
-  logic signed [PRODUCT_WIDTH-1:0] real_real;
-  logic signed [PRODUCT_WIDTH-1:0] imag_imag;
-  logic signed [PRODUCT_WIDTH-1:0] imag_real;
-  logic signed [PRODUCT_WIDTH-1:0] real_imag;
-  logic                            subtract_ii;
-  logic                            negate_ir;
-  logic                            negate_ri;
+  // The operands are registered as they arrive, with each product's sign
+  // folded into its own copy of A. The copies take one more bit, because
+  // -(-32768) does not fit in 16.
+  logic signed [TERM_WIDTH-1:0]   a_rr_q;
+  logic signed [TERM_WIDTH-1:0]   a_ii_q;
+  logic signed [TERM_WIDTH-1:0]   a_ir_q;
+  logic signed [TERM_WIDTH-1:0]   a_ri_q;
+  logic signed [CMUL_B_WIDTH-1:0] b_re_q;
+  logic signed [CMUL_B_WIDTH-1:0] b_im_q;
+  logic signed [TERM_WIDTH-1:0]   a_re_wide;
+  logic signed [TERM_WIDTH-1:0]   a_im_wide;
+  logic                           subtract_ii;
+  logic                           negate_ir;
+  logic                           negate_ri;
+
+  assign a_re_wide   = {a_re[CMUL_A_WIDTH-1], a_re};
+  assign a_im_wide   = {a_im[CMUL_A_WIDTH-1], a_im};
+  assign subtract_ii = (mode == CMUL_AB) || (mode == CMUL_CONJ_AB);
+  assign negate_ir   = (mode == CMUL_CONJA_B) || (mode == CMUL_CONJ_AB);
+  assign negate_ri   = (mode == CMUL_AB_CONJ) || (mode == CMUL_CONJ_AB);
 
   always_ff @(posedge clk) begin
-    real_real   <= a_re * b_re;
-    imag_imag   <= a_im * b_im;
-    imag_real   <= a_im * b_re;
-    real_imag   <= a_re * b_im;
-    subtract_ii <= (mode == CMUL_AB) || (mode == CMUL_CONJ_AB);
-    negate_ir   <= (mode == CMUL_CONJA_B) || (mode == CMUL_CONJ_AB);
-    negate_ri   <= (mode == CMUL_AB_CONJ) || (mode == CMUL_CONJ_AB);
+    a_rr_q <= a_re_wide;
+    a_ii_q <= subtract_ii ? -a_im_wide : a_im_wide;
+    a_ir_q <= negate_ir ? -a_im_wide : a_im_wide;
+    a_ri_q <= negate_ri ? -a_re_wide : a_re_wide;
+    b_re_q <= b_re;
+    b_im_q <= b_im;
   end
 
-  // ---------------------------------------------------------------- final addition
+  // ---------------------------------------------------------------- sums of products
 
-  // Each negated product enters inverted with its +1 folded into the sum, so
-  // conj(A * B) needs no separate negation after the adder.
-  logic signed [CMUL_P_WIDTH-1:0] rr_term;
-  logic signed [CMUL_P_WIDTH-1:0] ii_term;
-  logic signed [CMUL_P_WIDTH-1:0] ir_term;
-  logic signed [CMUL_P_WIDTH-1:0] ri_term;
-  logic [1:0]                     im_carry;
+  logic signed [CMUL_P_WIDTH-1:0] real_real;
+  logic signed [CMUL_P_WIDTH-1:0] imag_imag;
+  logic signed [CMUL_P_WIDTH-1:0] imag_real;
+  logic signed [CMUL_P_WIDTH-1:0] real_imag;
 
   always_comb begin
-    rr_term  = CMUL_P_WIDTH'(real_real);
-    ii_term  = CMUL_P_WIDTH'(imag_imag);
-    ir_term  = CMUL_P_WIDTH'(imag_real);
-    ri_term  = CMUL_P_WIDTH'(real_imag);
-    ii_term  = subtract_ii ? ~ii_term : ii_term;
-    ir_term  = negate_ir ? ~ir_term : ir_term;
-    ri_term  = negate_ri ? ~ri_term : ri_term;
-    im_carry = 2'(negate_ir) + 2'(negate_ri);
+    real_real = a_rr_q * b_re_q;
+    imag_imag = a_ii_q * b_im_q;
+    imag_real = a_ir_q * b_re_q;
+    real_imag = a_ri_q * b_im_q;
   end
 
   always_ff @(posedge clk) begin
-    p_re <= rr_term + ii_term + CMUL_P_WIDTH'(subtract_ii);
-    p_im <= ir_term + ri_term + CMUL_P_WIDTH'(im_carry);
+    p_re <= real_real + imag_imag;
+    p_im <= imag_real + real_imag;
   end
 
 endmodule

@@ -13,6 +13,19 @@ module part_isqrt #(
 
   localparam int STAGES          = (ROOT_BITS + BITS_PER_STAGE - 1) / BITS_PER_STAGE;
   localparam int REMAINDER_WIDTH = ROOT_BITS + 2;
+  localparam int LEAD_STEPS      = (STAGES > BITS_PER_STAGE) ? BITS_PER_STAGE - 1 : 0;
+
+  // The early steps work on short remainders, so the first stage takes
+  // LEAD_STEPS more and each of the last LEAD_STEPS stages one fewer. That
+  // evens out the carry chains without changing the stage count.
+  function automatic int first_step(input int s);
+    if (s == 0)
+      return 0;
+    else if (s <= STAGES - LEAD_STEPS)
+      return s * BITS_PER_STAGE + LEAD_STEPS;
+    else
+      return s * BITS_PER_STAGE + LEAD_STEPS - (s - (STAGES - LEAD_STEPS));
+  endfunction
 
   logic [2*ROOT_BITS-1:0]     stage_radicand  [STAGES+1];
   logic [REMAINDER_WIDTH-1:0] stage_remainder [STAGES+1];
@@ -25,9 +38,8 @@ module part_isqrt #(
   // ---------------------------------------------------------------- stages
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int FIRST = s * BITS_PER_STAGE;
-    localparam int LAST  = (FIRST + BITS_PER_STAGE < ROOT_BITS) ? FIRST + BITS_PER_STAGE
-                                                                 : ROOT_BITS;
+    localparam int FIRST = first_step(s);
+    localparam int LAST  = (first_step(s + 1) < ROOT_BITS) ? first_step(s + 1) : ROOT_BITS;
 
     logic [2*ROOT_BITS-1:0]     next_radicand;
     logic [REMAINDER_WIDTH-1:0] next_remainder;

@@ -79,6 +79,10 @@ module part_mac
   logic [23:0] held_xb;
   logic        held_first;
   logic        held_last;
+  logic [22:0] held_square_a_re;
+  logic [22:0] held_square_a_im;
+  logic [22:0] held_square_b_re;
+  logic [22:0] held_square_b_im;
   logic        start;
   logic [$clog2(T+1)-1:0] phase;
 
@@ -94,13 +98,20 @@ module part_mac
       tone_valid <= 1'b0;
   end
 
+  // The hold registers load whenever the pipeline can take a tone. Without
+  // tone_load their contents are never used, and the admission decision
+  // stays off their enables.
   always_ff @(posedge clk) begin
-    if (tone_load) begin
-      held_y     <= tone_y;
-      held_xa    <= tone_xa;
-      held_xb    <= tone_xb;
-      held_first <= tone_first;
-      held_last  <= tone_last;
+    if (tone_free) begin
+      held_y           <= tone_y;
+      held_xa          <= tone_xa;
+      held_xb          <= tone_xb;
+      held_first       <= tone_first;
+      held_last        <= tone_last;
+      held_square_a_re <= 23'($signed(tone_xa[11:0]) * $signed(tone_xa[11:0]));
+      held_square_a_im <= 23'($signed(tone_xa[23:12]) * $signed(tone_xa[23:12]));
+      held_square_b_re <= 23'($signed(tone_xb[11:0]) * $signed(tone_xb[11:0]));
+      held_square_b_im <= 23'($signed(tone_xb[23:12]) * $signed(tone_xb[23:12]));
     end
   end
 
@@ -419,14 +430,15 @@ module part_mac
 
   // ---------------------------------------------------------------- power
 
-  // The accumulator starts at delta (2^14) and so holds q = p + 2^14
+  // The accumulator starts at delta (2^14) and so holds q = p + 2^14. The
+  // squares are formed when the tone is taken and summed when it starts.
   logic [23:0] square_a;
   logic [23:0] square_b;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      square_a <= 24'($signed(held_xa[11:0]) * $signed(held_xa[11:0])) + 24'($signed(held_xa[23:12]) * $signed(held_xa[23:12]));
-      square_b <= 24'($signed(held_xb[11:0]) * $signed(held_xb[11:0])) + 24'($signed(held_xb[23:12]) * $signed(held_xb[23:12]));
+      square_a <= 24'(held_square_a_re) + 24'(held_square_a_im);
+      square_b <= 24'(held_square_b_re) + 24'(held_square_b_im);
     end
   end
 

@@ -72,9 +72,11 @@ module part_refresh
   localparam int ROOT_STAGES  = (12 + ROOT_BITS_PER_STAGE - 1) / ROOT_BITS_PER_STAGE;
 
   localparam int S_POWER         = 0;                      // normalize p + delta
-  localparam int S_WEIGHT        = REFRESH_G_STAGE;        // mu r, block shift of g
+  localparam int S_GRAD          = REFRESH_G_STAGE;        // read g, mu r
+  localparam int S_WEIGHT        = S_GRAD + 1;             // weight, block shift of g
   localparam int S_STEP          = S_WEIGHT + 1;           // issue G W
-  localparam int S_DELTA         = S_STEP + 2;             // shift to d, read h
+  localparam int S_FETCH         = S_STEP + 1;             // read h
+  localparam int S_DELTA         = S_STEP + 2;             // shift to d
   localparam int S_UPDATE        = S_DELTA + 1;            // h' = sat(h + d)
   localparam int S_CAL           = S_UPDATE + 1;           // issue conj(H' c), write h'
   localparam int S_STORED        = S_CAL + 1;              // read v
@@ -85,8 +87,9 @@ module part_refresh
   localparam int S_ITERATE       = S_PROJECT_SHIFT + 1;    // issue D16 S, or floor write
   localparam int S_ITERATE_SHIFT = S_ITERATE + 2;          // block shift of u
   localparam int S_SQUARE        = S_ITERATE_SHIFT + 1;    // issue U conj(U >> 4)
-  localparam int S_ROOT          = S_SQUARE + 2;           // n, j and m
-  localparam int S_SCALE         = S_ROOT + ROOT_STAGES + SCALE_STAGES + 1;  // issue U rs
+  localparam int S_ROOT          = S_SQUARE + 2;           // n
+  localparam int S_ROOT_SHIFT    = S_ROOT + 1;             // j and m
+  localparam int S_SCALE         = S_ROOT_SHIFT + ROOT_STAGES + SCALE_STAGES + 1;  // issue U rs
   localparam int S_VECTOR        = S_SCALE + 2;            // v', vector out
   localparam int S_WRITE         = S_VECTOR + 1;           // write v', set valid
   localparam int LAST            = S_WRITE;
@@ -226,31 +229,60 @@ module part_refresh
 
   // ---------------------------------------------------------------- step weight and gradient shift
 
-  logic [12:0]           reciprocal;
   logic [19:0]           weight_product;
   logic [10:0]           weight;
   logic [4:0]            weight_shift;
   logic [7:0][33:0]      grad_value;
-  logic [7:0][15:0]      grad_result;
+  logic [7:0][33:0]      grad_read;
   logic [5:0]            grad_shift;
+  logic [5:0]            grad_read_shift;
+  logic [7:0][33:0]      grad_shifted;
   logic [7:0][15:0]      grad_norm;
   logic [5:0]            grad_norm_shift;
 
-  assign reciprocal     = (&step_quotient) ? 13'd4096 : {1'b0, step_quotient};
-  assign weight_product = mu_norm * reciprocal;
+  // The all-ones quotient stands for 4096
+  always_ff @(posedge clk) begin
+    if (&step_quotient)
+      weight_product <= {mu_norm, 12'd0};
+    else
+      weight_product <= mu_norm * step_quotient;
+  end
+
+  // The slot select is kept in one register for each value, because each
+  // copy drives a 34-bit multiplexer
+  logic [7:0] grad_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      grad_slot <= '0;
+    else
+      grad_slot <= {8{token_slot[S_GRAD - 1]}};
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      grad_value[2*k]   = token_slot[S_WEIGHT] ? grad_b_re[k] : grad_a_re[k];
-      grad_value[2*k+1] = token_slot[S_WEIGHT] ? grad_b_im[k] : grad_a_im[k];
+      grad_value[2*k]   = grad_slot[2*k] ? grad_b_re[k] : grad_a_re[k];
+      grad_value[2*k+1] = grad_slot[2*k+1] ? grad_b_im[k] : grad_a_im[k];
     end
   end
 
+  // The block exponent is found as the gradients are read, and applied in
+  // the next stage
   part_normalize #(.COUNT(8), .WIDTH(34), .OUT_WIDTH(16)) u_norm_grad (
     .value  (grad_value),
     .shift  (grad_shift),
-    .result (grad_result)
+    .result ()
   );
+
+  always_ff @(posedge clk) begin
+    grad_read       <= grad_value;
+    grad_read_shift <= grad_shift;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      grad_shifted[i] = grad_read[i] << grad_read_shift;
+  end
 
   always_ff @(posedge clk) begin
     if (mu_zero) begin
@@ -263,32 +295,32 @@ module part_refresh
       weight       <= weight_product[18:8];
       weight_shift <= 5'(mu_shift) + 5'd1;
     end
-    grad_norm       <= grad_result;
-    grad_norm_shift <= grad_shift;
+    for (int i = 0; i < 8; i++)
+      grad_norm[i] <= grad_shifted[i][33:18];
+    grad_norm_shift <= grad_read_shift;
   end
 
   // ---------------------------------------------------------------- NLMS step
 
   logic signed [7:0] step_shift;
-  logic signed [7:0] step_shift_d;
 
   always_ff @(posedge clk) begin
-    step_shift   <= $signed({3'd0, weight_shift}) + $signed({2'd0, grad_norm_shift}) + 8'sd1
-                    - $signed({3'd0, power_shift_slot[token_slot[S_STEP]]});
-    step_shift_d <= step_shift;
+    step_shift <= $signed({3'd0, weight_shift}) + $signed({2'd0, grad_norm_shift}) + 8'sd1
+                  - $signed({3'd0, power_shift_slot[token_slot[S_STEP]]});
   end
 
   // The step d is clamped to 26 bits. h has 24, so a larger step saturates
-  // h' the same way.
+  // h' the same way. The shift amount is registered while the product is
+  // still in the multiplier.
   logic [6:0]         delta_amount;
   logic signed [40:0] delta_wide [8];
   logic [25:0]        delta [8];
 
-  always_comb begin
-    if (step_shift_d > 8'sd28)
-      delta_amount = 7'd40;
+  always_ff @(posedge clk) begin
+    if (step_shift > 8'sd28)
+      delta_amount <= 7'd40;
     else
-      delta_amount = 7'(step_shift_d + 8'sd12);
+      delta_amount <= 7'(step_shift + 8'sd12);
   end
 
   always_comb begin
@@ -314,16 +346,20 @@ module part_refresh
 
   // ---------------------------------------------------------------- channel update
 
-  logic        update_valid;
+  logic [7:0]  update_valid;
   logic [23:0] channel [8];
   logic [23:0] channel_new [8];
 
-  assign update_valid = token_slot[S_UPDATE] ? entry_valid_b : entry_valid_a;
+  // Selected a stage early, one copy for each value, so the wide masking
+  // below starts from registers
+  always_ff @(posedge clk) begin
+    update_valid <= {8{token_slot[S_UPDATE - 1] ? entry_valid_b : entry_valid_a}};
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      channel[2*k]   = update_valid ? {h_hi_rdata[32*k +: 16], h_lo_rdata[16*k +: 8]} : 24'd0;
-      channel[2*k+1] = update_valid ? {h_hi_rdata[32*k+16 +: 16], h_lo_rdata[16*k+8 +: 8]} : 24'd0;
+      channel[2*k]   = update_valid[2*k] ? {h_hi_rdata[32*k +: 16], h_lo_rdata[16*k +: 8]} : 24'd0;
+      channel[2*k+1] = update_valid[2*k+1] ? {h_hi_rdata[32*k+16 +: 16], h_lo_rdata[16*k+8 +: 8]} : 24'd0;
     end
   end
 
@@ -370,16 +406,18 @@ module part_refresh
     .result (hd_result)
   );
 
+  // The slot copies are taken from d16 a stage later, so the shifter
+  // drives one register per bit
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++)
       d16[i] <= hd_result[i];
-    if (token[S_CAL_SHIFT]) begin
+    if (token[S_CAL_SHIFT])
       hd_shift_slot[token_slot[S_CAL_SHIFT]] <= hd_shift;
+    if (token[S_PROJECT])
       for (int k = 0; k < 4; k++) begin
-        d16_re_slot[token_slot[S_CAL_SHIFT]][k] <= hd_result[2*k];
-        d16_im_slot[token_slot[S_CAL_SHIFT]][k] <= hd_result[2*k+1];
+        d16_re_slot[token_slot[S_PROJECT]][k] <= d16[2*k];
+        d16_im_slot[token_slot[S_PROJECT]][k] <= d16[2*k+1];
       end
-    end
   end
 
   // ---------------------------------------------------------------- start vector and age
@@ -388,21 +426,15 @@ module part_refresh
   logic [11:0]  start_re [4];
   logic [11:0]  start_im [4];
   logic [7:0]   age_stored;
-  logic [127:0] stored_word;
-
-  // The stored vector is registered on its way from the SRAM
-  always_ff @(posedge clk) begin
-    stored_word <= v_rdata;
-  end
 
   assign project_valid = token_slot[S_PROJECT] ? entry_valid_b : entry_valid_a;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      start_re[k] = project_valid ? stored_word[30*k+3 +: 12] : d16[2*k][15:4];
-      start_im[k] = project_valid ? stored_word[30*k+18 +: 12] : d16[2*k+1][15:4];
+      start_re[k] = project_valid ? v_rdata[30*k+3 +: 12] : d16[2*k][15:4];
+      start_im[k] = project_valid ? v_rdata[30*k+18 +: 12] : d16[2*k+1][15:4];
     end
-    age_stored = stored_word[127:120];
+    age_stored = v_rdata[127:120];
   end
 
   always_ff @(posedge clk) begin
@@ -442,46 +474,36 @@ module part_refresh
     .result (s_result)
   );
 
+  logic [4:0] floor_hd_shift;
+
+  always_ff @(posedge clk) begin
+    floor_hd_shift <= hd_shift_slot[token_slot[S_PROJECT_SHIFT - 1]];
+  end
+
   // Floor when the projection is zero or its two shifts add up to more than 40
   always_ff @(posedge clk) begin
     s_norm_re <= s_result[0];
     s_norm_im <= s_result[1];
     floor_q   <= ((s_re == '0) && (s_im == '0))
-              || (6'(hd_shift_slot[token_slot[S_PROJECT_SHIFT]]) + 6'(s_shift) > 6'd40);
+              || (6'(floor_hd_shift) + 6'(s_shift) > 6'd40);
   end
 
   // ---------------------------------------------------------------- power iteration
 
-  logic [7:0][28:0] u_value;
-  logic [7:0][15:0] u_result;
-  logic [15:0]      u_norm [8];
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      u_value[2*k]   = mul_p_re[k];
-      u_value[2*k+1] = mul_p_im[k];
-    end
-  end
-
-  part_normalize #(.COUNT(8), .WIDTH(29), .OUT_WIDTH(16)) u_norm_u (
-    .value  (u_value),
-    .shift  (),
-    .result (u_result)
-  );
-
+  // u is shifted by the same block normalization as HD, so it shares that
+  // shifter and its register d16, which holds u at S_SQUARE
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++)
-      u_norm[i] <= u_result[i];
-    if (token[S_ITERATE_SHIFT])
+    if (token[S_SQUARE])
       for (int k = 0; k < 4; k++) begin
-        u_re_slot[token_slot[S_ITERATE_SHIFT]][k] <= u_result[2*k];
-        u_im_slot[token_slot[S_ITERATE_SHIFT]][k] <= u_result[2*k+1];
+        u_re_slot[token_slot[S_SQUARE]][k] <= d16[2*k];
+        u_im_slot[token_slot[S_SQUARE]][k] <= d16[2*k+1];
       end
   end
 
   // ---------------------------------------------------------------- norm and reciprocal square root
 
   logic [30:0] norm_sum;
+  logic [30:0] norm_sum_q;
   logic [2:0]  root_shift;
   logic [23:0] root_in;
   logic [11:0] root;
@@ -490,23 +512,28 @@ module part_refresh
   assign norm_sum = 31'($signed(mul_p_re[0])) + 31'($signed(mul_p_re[1]))
                   + 31'($signed(mul_p_re[2])) + 31'($signed(mul_p_re[3]));
 
+  // The sum is registered before its shift is chosen
+  always_ff @(posedge clk) begin
+    norm_sum_q <= norm_sum;
+  end
+
   always_comb begin
-    if (norm_sum[30])
+    if (norm_sum_q[30])
       root_shift = 3'd4;
-    else if (|norm_sum[29:28])
+    else if (|norm_sum_q[29:28])
       root_shift = 3'd3;
-    else if (|norm_sum[27:26])
+    else if (|norm_sum_q[27:26])
       root_shift = 3'd2;
-    else if (|norm_sum[25:24])
+    else if (|norm_sum_q[25:24])
       root_shift = 3'd1;
     else
       root_shift = 3'd0;
   end
 
   always_ff @(posedge clk) begin
-    root_in <= 24'(norm_sum >> (2 * root_shift));
-    if (token[S_ROOT])
-      root_shift_slot[token_slot[S_ROOT]] <= root_shift;
+    root_in <= 24'(norm_sum_q >> (2 * root_shift));
+    if (token[S_ROOT_SHIFT])
+      root_shift_slot[token_slot[S_ROOT_SHIFT]] <= root_shift;
   end
 
   part_isqrt #(
@@ -538,7 +565,17 @@ module part_refresh
   logic        vector_ok;
   logic        vector_slot_ok;
 
-  assign vector_shift   = 4'd10 + 4'(root_shift_slot[token_slot[S_VECTOR]]);
+  logic [4:0]  vector_age;
+
+  // Per-slot fields of the vector are looked up a stage ahead
+  always_ff @(posedge clk) begin
+    vector_shift <= 4'd10 + 4'(root_shift_slot[token_slot[S_VECTOR - 1]]);
+    if (age_slot[token_slot[S_VECTOR - 1]] > 8'd31)
+      vector_age <= 5'd31;
+    else
+      vector_age <= age_slot[token_slot[S_VECTOR - 1]][4:0];
+  end
+
   assign vector_slot_ok = token_slot[S_VECTOR] ? write_ok_b : write_ok_a;
 
   always_comb begin
@@ -580,8 +617,7 @@ module part_refresh
     end
     vector_data[98:96]  = token_slot[S_VECTOR] ? station_b : station_a;
     vector_data[103:99] = local_group;
-    vector_data[108:104] = (age_slot[token_slot[S_VECTOR]] > 8'd31) ? 5'd31
-                                                                      : age_slot[token_slot[S_VECTOR]][4:0];
+    vector_data[108:104] = vector_age;
   end
 
   // ---------------------------------------------------------------- multipliers
@@ -621,10 +657,10 @@ module part_refresh
         mul_mode[k] = CMUL_AB;
       end
       if (token[S_SQUARE]) begin
-        mul_a_re[k] = u_norm[2*k];
-        mul_a_im[k] = u_norm[2*k+1];
-        mul_b_re[k] = u_norm[2*k][15:4];
-        mul_b_im[k] = u_norm[2*k+1][15:4];
+        mul_a_re[k] = d16[2*k];
+        mul_a_im[k] = d16[2*k+1];
+        mul_b_re[k] = d16[2*k][15:4];
+        mul_b_im[k] = d16[2*k+1][15:4];
         mul_mode[k] = CMUL_AB_CONJ;
       end
       if (token[S_SCALE]) begin
@@ -648,8 +684,8 @@ module part_refresh
   // Tokens run a stage apart, so each memory has at most one access a cycle
   always_comb begin
     h_slot = token_slot[S_CAL];
-    if (token[S_DELTA])
-      h_slot = token_slot[S_DELTA];
+    if (token[S_FETCH])
+      h_slot = token_slot[S_FETCH];
     v_slot = token_slot[S_WRITE];
     if (token[S_STORED])
       v_slot = token_slot[S_STORED];
@@ -657,14 +693,14 @@ module part_refresh
       v_slot = token_slot[S_ITERATE];
   end
 
-  assign h_read    = token[S_DELTA];
+  assign h_read    = token[S_FETCH];
   assign h_write   = token[S_CAL] && (token_slot[S_CAL] ? write_ok_b : write_ok_a);
   assign v_read    = token[S_STORED];
   assign v_write   = floor_write || (token[S_WRITE] && vector_ok);
   assign valid_set = v_write;
 
   property one_h_access;
-    @(posedge clk) disable iff (!rst_n) $onehot0({token[S_DELTA], token[S_CAL]});
+    @(posedge clk) disable iff (!rst_n) $onehot0({token[S_FETCH], token[S_CAL]});
   endproperty
   assert property (one_h_access);
 

@@ -52,7 +52,7 @@ module part_store
   // ---------------------------------------------------------------- pair reads
 
   // Slot a is read in the cycle its pair is fixed, slot b in the next, and
-  // the words reach the tone pipeline one cycle after each read
+  // the words reach the tone pipeline two cycles after each read
   logic       read_b;
   logic [7:0] pair_address;
   logic [7:0] h_slot_address;
@@ -65,12 +65,12 @@ module part_store
       h_load_b <= 1'b0;
     end else begin
       read_b   <= fix_pair;
-      h_load_a <= fix_pair;
-      h_load_b <= read_b;
+      h_load_a <= read_b;
+      h_load_b <= h_load_a;
     end
   end
 
-  assign h_busy       = h_load_a || h_load_b;
+  assign h_busy       = read_b || h_load_a || h_load_b;
   assign pair_address = fix_pair ? {fix_station_a, fix_local_group} : {station_b, local_group};
   assign h_slot_address = h_slot ? {station_b, local_group} : {station_a, local_group};
   assign v_slot_address = v_slot ? {station_b, local_group} : {station_a, local_group};
@@ -96,11 +96,12 @@ module part_store
       entry_valid <= (entry_valid | write_set) & ~flush_clear;
   end
 
+  // Each slot looks up its own address, so the pair decision only enables
   always_ff @(posedge clk) begin
     if (fix_pair)
-      entry_valid_a <= entry_valid[pair_address];
+      entry_valid_a <= entry_valid[{fix_station_a, fix_local_group}];
     if (read_b)
-      entry_valid_b <= entry_valid[pair_address];
+      entry_valid_b <= entry_valid[{station_b, local_group}];
   end
 
   // Invalid entries read as zero

@@ -24,6 +24,7 @@ module part_tone_queue
   logic [TI_WIDTH-1:0]      entry [QUEUE_DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] read_after;
   logic [POINTER_WIDTH:0]   count;
 
   // ---------------------------------------------------------------- storage
@@ -48,7 +49,26 @@ module part_tone_queue
   end
 
   assign head_valid = (count != '0);
-  assign head_data  = entry[read_pointer];
+  assign read_after = read_pointer + 1'b1;
+
+  // ---------------------------------------------------------------- head register
+
+  // The head is held in its own register, so the group logic starts from
+  // flip-flops and not from the read multiplexer. Both candidates are read
+  // ahead of the pop. When the next head is not yet in the queue it can only
+  // come from the port, and ti_valid is left out of the selection because a
+  // head taken without it is never valid.
+  logic [TI_WIDTH-1:0] head_stay;
+  logic [TI_WIDTH-1:0] head_advance;
+
+  always_comb begin
+    head_stay    = (count == '0) ? ti_data : entry[read_pointer];
+    head_advance = (count == (POINTER_WIDTH+1)'(1)) ? ti_data : entry[read_after];
+  end
+
+  always_ff @(posedge clk) begin
+    head_data <= pop ? head_advance : head_stay;
+  end
 
   // ---------------------------------------------------------------- credit
 

@@ -38,16 +38,21 @@ module svt_part
   // Scan chains are stitched by the layout flow
   assign scan_out = '0;
 
-  // ---------------------------------------------------------------- flush
+  // ---------------------------------------------------------------- enable and flush
 
+  // Both are registered at the port, because they fan out to the group
+  // logic and to all 256 valid bits
+  logic       enable;
   logic       flush;
   logic [7:0] flush_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enable     <= 1'b0;
       flush      <= 1'b0;
       flush_mask <= 8'd0;
     end else begin
+      enable     <= cfg_enable;
       flush      <= cfg_flush;
       flush_mask <= cfg_flush_mask;
     end
@@ -110,7 +115,7 @@ module svt_part
     .head_data       (head_data),
     .pop             (pop),
     .cal_load        (cal_load),
-    .cfg_enable      (cfg_enable),
+    .cfg_enable      (enable),
     .tone_free       (tone_free),
     .mac_idle        (mac_idle),
     .h_busy          (h_busy),

@@ -1,5 +1,5 @@
 // ============================================================================
-// svt_sram_256x128.sv  Wrapper of the 256 x 128 single-port SRAM
+// svt_sram_256x128.sv  Single-port 256 x 128 SRAM with registered read
 // ============================================================================
 
 module svt_sram_256x128 (
@@ -11,13 +11,21 @@ module svt_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic [127:0] ram_rdata;
+
   fakeram_256x128 u_ram (
     .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
     .wd_in   (wdata),
-    .rd_out  (rdata)
+    .rd_out  (ram_rdata)
   );
+
+  // Read data is registered at the macro, so no logic follows its slow
+  // clock-to-output. A word is therefore ready two cycles after its read.
+  always_ff @(posedge clk) begin
+    rdata <= ram_rdata;
+  end
 
 endmodule
