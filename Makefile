@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -141,3 +141,70 @@ clean-part:
 # ---------------------------------------------------------------- top level
 
 include flow/top.mk
+
+# ---------------------------------------------------------------- continuous integration
+
+# The function checks, the partition through global placement with its
+# stage checks and equivalence, the early sign-off of both levels, and the
+# floorplan and scan targets. The top's netlist needs the partition's
+# timing views, so the partition is carried to its views first.
+CI_OUT := build/signoff
+
+ci:
+	signoff run signoff/hati_svt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_function
+	$(MAKE) check-fourstate
+	$(MAKE) place-part equivalence-part
+	$(MAKE) check-floorplan
+	signoff run signoff/svt_part.toml --early $(B)/5_scan_stitch.def --out $(CI_OUT)/ci_early_part
+	$(MAKE) views-part synth-top
+	signoff run signoff/hati_svt.toml --early $(TOP_B)/synth.v --out $(CI_OUT)/ci_early_top
+
+# ---------------------------------------------------------------- own checks
+
+# These read what is already built and never rebuild it, so a damaged copy
+# is judged as it is.
+PL := $(B)/views/svt_part.lef
+
+check-fourstate:
+	tools/check_fourstate.sh
+
+check-floorplan:
+	python3 scripts/check_floorplan.py partition $(B)/5_scan_stitch.def
+
+check-floorplan-placed:
+	python3 scripts/check_floorplan.py partition $(B)/6_place_finish.def --stage placed
+
+check-cells:
+	python3 scripts/check_cells.py partition $(B)/9_fill.def
+
+check-scan-part:
+	tools/check_scan.sh partition $(B)/views/svt_part.v $(B)/9_fill.def
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py top build/hati_svt/5_scan_stitch.def --lef $(PL)
+
+check-cells-top:
+	python3 scripts/check_cells.py top build/hati_svt/6_route.def --lef $(PL)
+
+check-scan-top:
+	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(B)/views/svt_part.v $(B)/9_fill.def $(PL)
+
+check-flat:
+	tools/check_flat_timing.sh top
+
+check-idle-power:
+	tools/check_idle_power.sh
+
+checks: check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part \
+        check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
+
+# ---------------------------------------------------------------- pictures
+
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(2) PICTURE_DEF=$(1) PICTURE_PNG=$(3) \
+          PICTURE_LEFS="$(4)" openroad -no_init -exit flow/picture.tcl > /dev/null
+
+pictures:
+	$(call PICTURE,$(B)/1_floorplan.def,0.12,doc/svt_part_floorplan.png,)
+	$(call PICTURE,$(B)/8_route.def,0.12,doc/svt_part_placed.png,)
+	$(call PICTURE,build/hati_svt/1_floorplan.def,0.5,doc/hati_svt_floorplan.png,$(PL))
+	$(call PICTURE,build/hati_svt/6_route.def,0.5,doc/layout.png,$(PL))
