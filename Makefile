@@ -152,6 +152,7 @@ CI_OUT := build/signoff
 
 ci:
 	signoff run signoff/hati_svt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_function
+	python3 model/test_model.py
 	$(MAKE) check-fourstate
 	$(MAKE) place-part equivalence-part
 	$(MAKE) check-floorplan

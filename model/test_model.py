@@ -188,6 +188,42 @@ class ArithmeticTest(unittest.TestCase):
         projection = sum(a.conjugate() * b for a, b in zip(h_dl, v)) / norm(h_dl)
         self.assertGreater(abs(projection), 1 - 2 ** -8)
 
+    def test_downlink_gain(self):
+        # Uplink column (1, j, 0, 0) with unit calibration: the vector must
+        # be the conjugate direction, so the station sees full gain.
+        rng = gen.Random(24)
+        model = svt.SvtModel()
+        model.axi_write(svt.ADDR_CTRL, 1)
+        channel = [(512, 0), (0, 512), (0, 0), (0, 0)]
+        entry = model.partitions[svt.partition_of(5)].entries[2][svt.local_of(5)]
+        vectors = []
+        for _ in range(6):
+            vectors += self.run_group(model, channel, 2, 5, 0xFF, rng, spread=0)[1]
+        self.assertTrue(vectors)
+        v12 = svt.unpack_vector(vectors[-1])[0]
+        h = [to_complex(x, 11) for x in channel]
+        v = [to_complex(x, 11) for x in v12]
+        gain = abs(sum(a * b for a, b in zip(h, v)))
+        self.assertGreater(gain, 0.9 * norm(h))
+
+    def test_small_step_becomes_valid(self):
+        # MU of 1/16 and a weak new station: the entry must turn valid and
+        # keep growing towards the channel instead of restarting from zero.
+        rng = gen.Random(25)
+        model = svt.SvtModel()
+        model.axi_write(svt.ADDR_CTRL, 1)
+        channel = [(512, 0)] * 4
+        entry = model.partitions[svt.partition_of(9)].entries[6][svt.local_of(9)]
+        magnitudes = []
+        vectors = []
+        for _ in range(24):
+            vectors += self.run_group(model, channel, 6, 9, 16, rng, spread=0)[1]
+            magnitudes.append(abs(to_complex(entry.h[0], 21)))
+        self.assertTrue(entry.valid)
+        self.assertTrue(vectors)
+        self.assertGreater(magnitudes[-1], 4 * magnitudes[0])
+        self.assertLess(abs(magnitudes[-1] - 0.25), 0.1)
+
     def test_floor_and_zero_step(self):
         stats = svt.Stats()
         h = [(0, 0)] * 4
