@@ -423,3 +423,43 @@ and the top has 400 ps from its column register to the partition pin, which
 covers the longest strip wire from the column centre to the farthest
 partition pin (about 150 um) with repeaters. The flat timing of both levels on
 extracted parasitics proves the budgets at every placement.
+
+12 Verification
+===============
+
+The reference model (``model/svt_model.py``) follows sections 2 to 4 to the
+bit and writes the test cases in ``tests/cases/`` with its generator. The
+self-checking testbench (``tb/hati_svt_tb.sv``) plays each case at the
+block's ports and compares every vector with the model's, in order within
+each partition. Its runs are listed in the following table.
+
+================ ================================================================
+Run              Content
+================ ================================================================
+workload         two back-to-back full symbols at one tone every 3 cycles, then
+                 an idle window; gives the symbol and group-latency figures
+random           random stations, groups and gaps with precoder backpressure
+group_rules      every open-group rule of section 3.1, including a cut-off
+                 group restarted with other stations and the enable cleared
+numerics         a receive chain at zero, a zero calibration coefficient, a
+                 small MU, the floor, saturation and MU of zero
+flush            a flush in mid-group, then a restart from zero
+axi              every register, byte strobes, unmapped addresses and the
+                 calibration staging rule in traffic
+reset_core       core reset alone in mid-traffic, a tone in the first cycle after
+reset_axi        AXI reset alone in mid-traffic, an access in the first cycle after
+reset_both       both resets at the minimum length, with each pin first and at
+                 each phase of ``axi_clk``, from a random start state
+reset_phase      each reset at every cycle of an AXI write, a read and a write
+                 of one address in one cycle, writes with the response held,
+                 and AXI accesses in scan mode
+backpressure     the workload with long precoder stalls
+sweep            every entry of every partition after reset, queues backed up
+================ ================================================================
+
+A few mutants of the sign-off's draws change nothing that this specification
+requires, and are listed here. A stored vector's three lowest bits are never
+read, because the next power step takes ``v >> 3``. A clock gate held open
+while the logic behind it is idle changes power only. The egress merge may
+take either partition of a column first, and the core snapshot of the
+counters may be taken one cycle later, since both orders are free.
