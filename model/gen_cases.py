@@ -31,6 +31,9 @@ TONES_PER_SYMBOL = 3984
 TONES_PER_SEGMENT = 249
 IDLE_SETTLE = 150
 
+# Refreshes of one entry, enough to take its age past 255
+AGE_REFRESHES = 258
+
 
 # ============================================================================
 # Random numbers
@@ -301,7 +304,82 @@ def case_workload():
     case.wait(3000)
     case.mark(3)
     case.check_counters()
+
+    case.mark(4)
+    case.segment()
+    service_traffic(case, Traffic(case, Random(0x5E7_0011), channels), 0)
     return case
+
+
+def qam4096(rng, step=31):
+    return ((2 * rng.below(64) - 63) * step, (2 * rng.below(64) - 63) * step)
+
+
+def service_traffic(case, traffic, partition):
+    """Rarer conditions of service, on one partition after the measured symbols."""
+    rng = traffic.rng
+
+    def dense(sta_a, sta_b):
+        return {"xa": qam4096(rng) if sta_a is not None else None,
+                "xb": qam4096(rng) if sta_b is not None else None}
+
+    def send_dense(local, position, sta_a, sta_b, gap=3):
+        traffic.send(16 * svt.group_of(partition, local) + position, sta_a, sta_b, gap,
+                     **dense(sta_a, sta_b))
+
+    # 4096-QAM at lower decoder rates, each group into an idle partition
+    for gap in (4, 5, 6, 7):
+        for position in range(16):
+            send_dense(1, position, 3, 6, gap)
+        case.wait_idle()
+
+    # One pair held long enough for the stored age to saturate at 255
+    for _ in range(AGE_REFRESHES):
+        send_dense(2, 15, 4, 1)
+    case.wait_idle()
+
+    # Groups with one slot only
+    for sta_a, sta_b in ((5, None), (None, 2), (None, 7), (0, None)):
+        for position in range(16):
+            send_dense(3, position, sta_a, sta_b)
+    case.wait_idle()
+
+    # Stray tones that name a station outside the pair, at several queue depths
+    for stray, slot in ((2, 1), (6, 0), (9, 1), (11, 1), (13, 0)):
+        for position in range(16):
+            sta_a, sta_b = 4, 1
+            if position == stray:
+                if slot:
+                    sta_b = 7
+                else:
+                    sta_a = 6
+            send_dense(2, position, sta_a, sta_b)
+    case.wait_idle()
+
+    # Slot b changes station in mid-group, as at a resource-unit edge
+    for position in range(16):
+        send_dense(1, position, 3, 6 if position < 9 else 2)
+    case.wait_idle()
+
+    # Enable cleared in mid-group, then the rest of the group
+    for position in range(8):
+        send_dense(1, position, 3, 6)
+    case.wait(120)
+    case.write(svt.ADDR_CTRL, 0)
+    for position in range(8, 11):
+        send_dense(1, position, 3, 6)
+    case.write(svt.ADDR_CTRL, 1)
+    for position in range(11, 16):
+        send_dense(1, position, 3, 6)
+    case.wait_idle()
+
+    # Precoder stalled while groups close, so the output buffer fills
+    case.ready(0, hold=STALL_CYCLES)
+    for local in (4, 5, 6, 4):
+        sta_a, sta_b = rng.pair()
+        for position in range(16):
+            send_dense(local, position, sta_a, sta_b)
+    case.settle()
 
 
 # ============================================================================

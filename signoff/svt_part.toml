@@ -41,6 +41,13 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# ---------------------------------------------------------------- power
+
+# The sustained workload is the two symbols before the idle window; the
+# traffic after the window serves the tests alone.
+[power]
+to_ns = "idle_from_ns"
+
 # ---------------------------------------------------------------- macros
 
 [[macro]]

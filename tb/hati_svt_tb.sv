@@ -198,6 +198,7 @@ module hati_svt_tb;
   logic [31:0]  axi_state;
 
   // figures
+  bit           figures_open;
   int           symbol;
   longint       symbol_first_tone [0:SYMBOLS-1];
   longint       symbol_last_vector[0:SYMBOLS-1];
@@ -723,9 +724,9 @@ module hati_svt_tb;
     if (verbose)
       $display("cycle %0d: tone %h", cycle, dec_data);
     group = dec_data[163:156];
-    if (symbol >= 0 && symbol_first_tone[symbol] < 0)
+    if (figures_open && symbol >= 0 && symbol_first_tone[symbol] < 0)
       symbol_first_tone[symbol] = cycle;
-    if (dec_data[155:152] == 4'hf) begin
+    if (figures_open && dec_data[155:152] == 4'hf) begin
       group_close_cycle[group]  = cycle;
       group_close_symbol[group] = symbol;
     end
@@ -784,6 +785,12 @@ module hati_svt_tb;
           8'd3: begin
             idle_to_ns   = $realtime;
             idle_to_seen = 1'b1;
+          end
+          // Traffic after this mark is checked but counts towards no figure
+          8'd4: begin
+            figures_open = 1'b0;
+            for (int g = 0; g < GROUPS; g++)
+              group_close_symbol[g] = -1;
           end
           default: fail($sformatf("unknown mark %0d", event_word[7:0]));
         endcase
@@ -1326,6 +1333,7 @@ module hati_svt_tb;
     ready_state        = 32'h1;
     axi_state          = 32'h2545_f491;
     symbol             = -1;
+    figures_open       = 1'b1;
     max_group_latency  = 0;
     idle_from_seen     = 1'b0;
     idle_to_seen       = 1'b0;
