@@ -83,6 +83,16 @@ set_input_delay  {*}$axi_outside -min $min_delay $axi_inputs
 set_output_delay {*}$axi_outside -max $axi_delay $axi_outputs
 set_output_delay {*}$axi_outside -min $min_delay $axi_outputs
 
+# Scan pins, north edge. Scan is off in this mode, but the chains still
+# end at partition pins and registers, so they keep a budget on the core
+# clock like the partitions' own scan pins.
+set scan_delay_max    100.0
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay  {*}$outside -max $scan_delay_max $scan_inputs
+set_input_delay  {*}$outside -min $min_delay      $scan_inputs
+set_output_delay {*}$outside -max $scan_delay_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min $min_delay      [get_ports {scan_out[*]}]
+
 # ---------------------------------------------------------------- reset pins
 
 set reset_bound 1000.0

@@ -3,8 +3,8 @@
 # ============================================================================
 
 .SECONDEXPANSION:
-.PHONY: synth-top floorplan-top grid-top place-top htree-top cts-top route-top \
-        taps-top bumps-top gds-top top signoff-top clean-top FORCE
+.PHONY: synth-top floorplan-top grid-top place-top htree-top cts-top route-top fill-top \
+        taps-top bumps-top gds-top top early-top signoff-top clean-top FORCE
 
 TOP          := hati_svt
 TOP_B        ?= build/$(TOP)
@@ -12,14 +12,16 @@ TOP_STAMPS   := $(TOP_B)/stamps
 TOP_DIR      := flow/top
 TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
 TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
+TOP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Partition hand-off: abstract, timing views by corner and layout
 PART_VIEWS   ?= build/svt_part/views
 PART_GDS     ?= build/svt_part/svt_part.gds
 PART_FILES    = $(PART_VIEWS)/svt_part.lef $(foreach corner,slow fast typical,$(PART_VIEWS)/svt_part_$(corner).lib)
 
-# Mean insertion inside a partition at the slow corner, in ps
-PART_INSERTION ?= 250
+# Mean insertion inside a partition at the slow corner, in ps: the mean of
+# the min and max clock tree paths of the slow view at a 20 ps tap slew.
+PART_INSERTION ?= 228
 
 TOP_ENV = DESIGN=$(TOP) BUILD_DIR=$(TOP_B) DESIGN_DIR=$(TOP_DIR) SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) \
           PART_VIEWS=$(PART_VIEWS) PART_INSERTION=$(PART_INSERTION)
@@ -33,30 +35,42 @@ $(TOP_STAMPS)/%.sha: $$(TOP_INPUTS_$$*) FORCE
 
 FORCE:
 
-TOP_COMMON := flow/setup.tcl $(TOP_DIR)/setup.tcl $(TOP_SDC_FUNC) $(PART_FILES)
+TOP_COMMON := flow/setup.tcl $(TOP_DIR)/setup.tcl $(TOP_SDC_FUNC) $(PART_FILES) $(TOP_B)/svt_part.lef
+
+# ---------------------------------------------------------------- partition abstract
+
+# A copy of the abstract without the obstruction rows over the edge pins
+$(TOP_B)/svt_part.lef: $(PART_VIEWS)/svt_part.lef $(TOP_DIR)/part_lef.py
+	@mkdir -p $(@D)
+	python3 $(TOP_DIR)/part_lef.py $< $@
 
 # ---------------------------------------------------------------- synthesis
 
 # The partitions stay black boxes, timed by their slow view.
-TOP_INPUTS_synth := $(RTL_FILES) tools/synth.tcl $(TOP_SDC_FUNC) $(PART_FILES)
+TOP_INPUTS_synth := $(TOP_RTL_FILES) tools/synth.tcl $(TOP_SDC_FUNC) $(PART_FILES)
 
 $(TOP_B)/synth.v: $(TOP_STAMPS)/synth.sha
 	@mkdir -p $(TOP_B)/logs
-	printf '%s\n' $(RTL_FILES) > $(TOP_B)/rtl_files.txt
+	printf '%s\n' $(TOP_RTL_FILES) > $(TOP_B)/rtl_files.txt
 	SYNTH_BLACKBOXES=svt_part SYNTH_MACRO_LIBS=$(PART_VIEWS)/svt_part_slow.lib SYNTH_MACRO_LEFS=$(PART_VIEWS)/svt_part.lef \
 	    $(SYNTHESIZE) $(TOP) $(TOP_B) $(TOP_SDC_FUNC) $(TOP_B)/rtl_files.txt > $(TOP_B)/logs/synth.log 2>&1 \
 	    || { tail -20 $(TOP_B)/logs/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(TOP_B)/logs/synth.log
 
 synth-top: $(TOP_B)/synth.v
 
 # ---------------------------------------------------------------- layout stages
 
-TOP_INPUTS_floorplan  := $(TOP_B)/synth.v $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/pins.tcl $(TOP_COMMON)
-TOP_INPUTS_grid       := $(TOP_B)/1_floorplan.def flow/power_grid.tcl $(TOP_DIR)/grid.tcl $(TOP_COMMON)
-TOP_INPUTS_place      := $(TOP_B)/2_grid.def $(TOP_DIR)/place.tcl $(TOP_COMMON)
-TOP_INPUTS_htree      := $(TOP_B)/3_place.def $(TOP_DIR)/htree.tcl $(TOP_COMMON)
-TOP_INPUTS_clock_tree := $(TOP_B)/4_htree.def $(TOP_DIR)/clock_tree.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
-TOP_INPUTS_route      := $(TOP_B)/5_clock_tree.def $(TOP_DIR)/route.tcl $(TOP_COMMON)
+TOP_INPUTS_floorplan    := $(TOP_B)/synth.v $(TOP_DIR)/floorplan.tcl $(TOP_DIR)/pins.tcl $(TOP_COMMON)
+TOP_INPUTS_grid         := $(TOP_B)/1_floorplan.def flow/power_grid.tcl $(TOP_DIR)/grid.tcl $(TOP_COMMON)
+TOP_INPUTS_scan_swap    := $(TOP_B)/2_grid.def $(TOP_DIR)/scan_swap.tcl $(TOP_COMMON)
+TOP_INPUTS_global_place := $(TOP_B)/3_scan_swap.def $(TOP_DIR)/global_place.tcl $(TOP_COMMON)
+TOP_INPUTS_scan_stitch  := $(TOP_B)/4_global_place.def $(TOP_DIR)/scan_stitch.tcl $(TOP_DIR)/checks.tcl $(TOP_COMMON) $(TOP_SDC_SHIFT)
+TOP_INPUTS_place        := $(TOP_B)/5_scan_stitch.def $(TOP_DIR)/place.tcl $(TOP_COMMON)
+TOP_INPUTS_htree        := $(TOP_B)/6_place.def $(TOP_DIR)/htree.tcl $(TOP_COMMON)
+TOP_INPUTS_clock_tree   := $(TOP_B)/7_htree.def $(TOP_DIR)/clock_tree.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
+TOP_INPUTS_route        := $(TOP_B)/8_clock_tree.def $(TOP_DIR)/route.tcl $(TOP_COMMON)
+TOP_INPUTS_fill         := $(TOP_B)/9_route.def $(TOP_DIR)/fill.tcl $(TOP_COMMON)
 
 define top_stage
 $(TOP_B)/$(1).def: $(TOP_STAMPS)/$(2).sha
@@ -66,17 +80,22 @@ endef
 
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_DIR)/floorplan.tcl))
 $(eval $(call top_stage,2_grid,grid,flow/power_grid.tcl))
-$(eval $(call top_stage,3_place,place,$(TOP_DIR)/place.tcl))
-$(eval $(call top_stage,4_htree,htree,$(TOP_DIR)/htree.tcl))
-$(eval $(call top_stage,5_clock_tree,clock_tree,$(TOP_DIR)/clock_tree.tcl))
-$(eval $(call top_stage,6_route,route,$(TOP_DIR)/route.tcl))
+$(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/scan_swap.tcl))
+$(eval $(call top_stage,4_global_place,global_place,$(TOP_DIR)/global_place.tcl))
+$(eval $(call top_stage,5_scan_stitch,scan_stitch,$(TOP_DIR)/scan_stitch.tcl))
+$(eval $(call top_stage,6_place,place,$(TOP_DIR)/place.tcl))
+$(eval $(call top_stage,7_htree,htree,$(TOP_DIR)/htree.tcl))
+$(eval $(call top_stage,8_clock_tree,clock_tree,$(TOP_DIR)/clock_tree.tcl))
+$(eval $(call top_stage,9_route,route,$(TOP_DIR)/route.tcl))
+$(eval $(call top_stage,10_fill,fill,$(TOP_DIR)/fill.tcl))
 
 floorplan-top: $(TOP_B)/1_floorplan.def
 grid-top:      $(TOP_B)/2_grid.def
-place-top:     $(TOP_B)/3_place.def
-htree-top:     $(TOP_B)/4_htree.def
-cts-top:       $(TOP_B)/5_clock_tree.def
-route-top:     $(TOP_B)/6_route.def
+place-top:     $(TOP_B)/6_place.def
+htree-top:     $(TOP_B)/7_htree.def
+cts-top:       $(TOP_B)/8_clock_tree.def
+route-top:     $(TOP_B)/9_route.def
+fill-top:      $(TOP_B)/10_fill.def
 
 # ---------------------------------------------------------------- bumps
 
@@ -90,8 +109,8 @@ bumps-top: $(TOP_B)/reports/power_sources.toml
 
 # ---------------------------------------------------------------- tap arrivals
 
-# One session a corner, after the clock tree and again after routing
-TAP_STAGE ?= 6_route
+# One session a corner, after the clock tree and again after fill
+TAP_STAGE ?= 10_fill
 TOP_INPUTS_taps = $(TOP_B)/$(TAP_STAGE).def $(TOP_DIR)/tap_report.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
 
 $(TOP_B)/reports/tap_arrival_slow.txt: $(TOP_STAMPS)/taps.sha
@@ -102,18 +121,22 @@ taps-top: $(TOP_B)/reports/tap_arrival_slow.txt
 
 # ---------------------------------------------------------------- GDS
 
-TOP_INPUTS_gds := $(TOP_B)/6_route.def $(TOP_DIR)/gds.py $(PART_VIEWS)/svt_part.lef $(PART_GDS)
+TOP_INPUTS_gds := $(TOP_B)/10_fill.def $(TOP_DIR)/gds.py $(TOP_B)/svt_part.lef $(PART_GDS)
 
 $(TOP_B)/$(TOP).gds: $(TOP_STAMPS)/gds.sha
-	klayout -zz -rd def=$(TOP_B)/6_route.def -rd out=$@ -rd design=$(TOP) \
-	    -rd part_lef=$(PART_VIEWS)/svt_part.lef -rd part_gds=$(PART_GDS) -r $(TOP_DIR)/gds.py \
+	$(PINNED) klayout -zz -rd def=$(TOP_B)/10_fill.def -rd out=$@ -rd design=$(TOP) \
+	    -rd part_lef=$(TOP_B)/svt_part.lef -rd part_gds=$(PART_GDS) -r $(TOP_DIR)/gds.py \
 	    > $(TOP_B)/logs/gds.log 2>&1 || { tail -20 $(TOP_B)/logs/gds.log; exit 1; }
 
 gds-top: $(TOP_B)/$(TOP).gds
 
 # ---------------------------------------------------------------- all
 
-top: route-top taps-top bumps-top gds-top
+top: fill-top taps-top bumps-top gds-top
+
+# Constraints and taps on the placed top, before the tree
+early-top: $(TOP_B)/6_place.def
+	signoff run signoff/$(TOP).toml --early $(TOP_B)/6_place.def --out build/signoff/early_top
 
 signoff-top: top
 	signoff run signoff/$(TOP).toml

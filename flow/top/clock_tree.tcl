@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/arrival.tcl
 
-open_stage 4_htree
+open_stage 7_htree
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -76,8 +76,11 @@ detailed_placement
 # ---------------------------------------------------------------- repair behind the tree
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+
+# The margins cover what routing took: 40 ps of setup and 15 ps of hold
+# between the tree and the extracted layout.
+repair_timing -setup -setup_margin 25 -skip_cell_moves
+repair_timing -hold -hold_margin 15 -skip_cell_moves
 detailed_placement
 check_placement
 
@@ -87,4 +90,4 @@ report_worst_slack -max > $build_dir/reports/cts_wns.txt
 report_worst_slack -min >> $build_dir/reports/cts_wns.txt
 report_tns >> $build_dir/reports/cts_wns.txt
 
-save_stage 5_clock_tree
+save_stage 8_clock_tree

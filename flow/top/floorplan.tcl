@@ -57,57 +57,23 @@ puts [format "Strip: %.2f to %.2f um, %.2f um tall" $strip_bottom $strip_top [ex
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $part_halo -halo_width_y $part_halo
 
-# ---------------------------------------------------------------- unit regions
+# ---------------------------------------------------------------- placement area
 
-# The distributor and the calibration table sit at the west end by the
-# decoder pins, the egress arbiter at the east end by the precoder pins,
-# the register file and the clock and reset unit in the middle by the
-# central channel, and each strip stage at its column centre.
-proc unit_region {name boxes patterns} {
-    set block  [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-    }
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    puts "Region $name: $count cells"
+# The top logic is placed in the strip alone. Blockages over both rows
+# keep cells out of the channels and the edge bands, where the repair
+# had put thousands of buffers far from their nets. Within the strip the
+# units take their places by their connections. Fences held to each
+# unit's own span piled cells on their edges and cost up to 450 ps. The
+# blockages are soft, since the taps in the bands stand under them.
+set core [$block getCoreArea]
+foreach span [list [list [$core yMin] [dbu $strip_bottom]] [list [dbu $strip_top] [$core yMax]]] {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [lindex $span 0] [$core xMax] [lindex $span 1]]
+    $blockage setSoft
 }
-
-set stage_half  12.0
-set middle_half 25.0
-set strip_west  [expr {$core_margin + $part_halo}]
-set strip_east  [expr {$die_width - $core_margin - $part_halo}]
-set row_bottom  [expr {$strip_bottom + $part_halo}]
-set row_top     [expr {$strip_top - $part_halo}]
 
 set column_0 [column_centre 0]
 set column_1 [column_centre 1]
 set column_3 [column_centre [expr {$columns - 1}]]
-unit_region west [list \
-    [list $strip_west $row_bottom [expr {$column_0 - $stage_half}] $row_top] \
-    [list [expr {$column_0 + $stage_half}] $row_bottom [expr {($column_0 + $column_1) / 2.0}] $row_top]] \
-    {u_ingress.* u_cal_table.*}
-unit_region middle [list [list [expr {$die_centre - $middle_half}] $row_bottom [expr {$die_centre + $middle_half}] $row_top]] \
-    {u_axi_regs.* u_clock_reset.*}
-unit_region east [list [list [expr {$column_3 + $stage_half}] $row_bottom $strip_east $row_top]] \
-    {u_egress.*}
-for {set column 0} {$column < $columns} {incr column} {
-    set centre [column_centre $column]
-    unit_region strip$column [list [list [expr {$centre - $stage_half}] $row_bottom [expr {$centre + $stage_half}] $row_top]] \
-        [list u_strip$column.*]
-}
 
 # ---------------------------------------------------------------- clock gates
 
@@ -115,8 +81,10 @@ for {set column 0} {$column < $columns} {incr column} {
 # middle rows: the partition gates beside the partition taps, then the
 # strip stage gate. The ingress and egress gates take the end columns,
 # the counter gate the column west of the root, and the calibration
-# table's gate on the AXI clock the west column beside its table. These are the last cells
-# of the H-tree, so they are fixed before placement.
+# table's gate on the AXI clock the west column beside its table. These
+# are the last cells of the H-tree, so they are fixed before placement.
+# The gates of the top logic move to their registers once these are
+# placed.
 proc place_gate {name x y} {
     set inst [[ord::get_db_block] findInst $name.u_cell]
     if {$inst eq "NULL"} { error "clock gate $name.u_cell not found" }

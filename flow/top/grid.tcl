@@ -17,11 +17,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 3.24
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 3.4   -pitch 10.0  -offset 2.5
 
+# The M6 offset keeps every strap over a micron clear of the partitions'
+# pin edges, where a strap at 1.08 left no room for the vias to the pins.
 # Via arrays at these cut pitches keep the V6 and V8 spacing rules.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

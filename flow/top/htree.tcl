@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-open_stage 3_place
+open_stage 6_place
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M2-M7
 
@@ -90,6 +90,37 @@ proc feeding_flop {inst depth} {
 set divider [feeding_flop $clock_mux 3]
 puts "H-tree: scan clock mux [$clock_mux getName], divider [$divider getName]"
 
+# ---------------------------------------------------------------- gate places
+
+# Each gate of the top logic moves from its column to the middle of the
+# registers that it clocks, since the units spread along the strip and a
+# gate at the column lengthened its leaf tree by up to 300 ps. The column
+# buffers reach the gates on the H-tree layers.
+proc sink_centre {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set low  [expr {$::strip_bottom + $::part_halo + $::row_height}]
+    set high [expr {$::strip_top - $::part_halo - 2 * $::row_height}]
+    list $x [expr {min(max($y, $low), $high)}]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+    set registers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$load getMaster] isBlock]} { lappend registers $load }
+    }
+    if {![llength $registers]} continue
+    place_fixed $inst {*}[sink_centre $registers]
+}
 set gates    [dict create]
 set leaves   [dict create]
 set early    {}
@@ -130,7 +161,8 @@ foreach inst [$block getInsts] {
 # gated ones.
 set column_loads [dict create]
 dict for {column pins} $leaves {
-    set inst [drive htree_leaf$column $leaf_cell $pins [lindex $column_x $column] [row_y -1]]
+    set registers [lmap pin $pins { [ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]] }]
+    set inst [drive htree_leaf$column $leaf_cell $pins {*}[sink_centre $registers]]
     dict lappend column_loads $column [input_pin $inst]
     lappend leaf_nets [[output_net $inst] getName]
 }
@@ -157,13 +189,31 @@ foreach half {0 1} {
     lappend half_nets [[output_net $inst] getName]
 }
 
-# The divider and the test input of the scan clock mux take the root
-# clock, so the AXI branch starts two levels early and has room for the
-# divider, the mux and the long way to the calibration table.
-set root  [drive htree_root $htree_cell [concat $root_loads $early] $root_x [row_y 1]]
-set trunk [drive htree_trunk $htree_cell [input_pin $root] $port_x [expr {$core_bottom + 2 * $row_height}]]
+# The divider and the test input of the scan clock mux take the trunk
+# clock, so the AXI branch starts three levels early and has room for the
+# divider, the mux and the gate of the calibration table.
+set root  [drive htree_root $htree_cell $root_loads $root_x [row_y 1]]
+set trunk [drive htree_trunk $htree_cell [concat [input_pin $root] $early] $port_x [expr {$core_bottom + 2 * $row_height}]]
 set root_net  [[output_net $root] getName]
 set trunk_net [[output_net $trunk] getName]
+
+# ---------------------------------------------------------------- AXI leaves
+
+# The free AXI registers hang behind a leaf buffer of their own, so the
+# scan clock mux drives only that buffer, the calibration gate and the
+# forwarded clock. The gate then sees no leaf tree ahead of it, and each
+# branch can be padded to the target alone.
+set axi_net [output_net $clock_mux]
+set axi_flops {}
+foreach iterm [$axi_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
+    lappend axi_flops $inst
+}
+set axi_pins [lmap inst $axi_flops { get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK" }]
+set axi_leaf [drive htree_leaf_axi $leaf_cell $axi_pins {*}[sink_centre $axi_flops]]
+puts "H-tree: [llength $axi_flops] free AXI registers behind [$axi_leaf getName]"
 
 # ---------------------------------------------------------------- layers
 
@@ -184,6 +234,10 @@ foreach inst [partitions] {
 }
 set_net_routing -layers M7-M7 [get_nets $tap_nets]
 
+# Later repairs would buffer the long arms for slew at one side only and
+# unbalance the taps by 40 ps, so the H-tree nets are left untouched.
+set_dont_touch [get_nets [concat $trunk_net $root_net $half_nets $column_nets $tap_nets]]
+
 # ---------------------------------------------------------------- legalize
 
 detailed_placement
@@ -202,4 +256,4 @@ set fd [open $build_dir/reports/leaf_nets.txt w]
 puts $fd [join $leaf_nets \n]
 close $fd
 
-save_stage 4_htree
+save_stage 7_htree

@@ -28,8 +28,8 @@ set_io_pin_constraint -region [edge_span right [expr {$strip_bottom - $pin_sprea
 set_io_pin_constraint -region [edge_span bottom [expr {$channel_centre - $south_spread}] [expr {$channel_centre + $south_spread}]] \
     -group -order -pin_names {rst_n axi_rst_n axi_clk_out s_axi_*}
 
-# Partition chains 18p to 18p+17 above column p mod 4
-set chains_per_part 18
+# Partition chains 20p to 20p+19 above column p mod 4
+set chains_per_part 20
 for {set column 0} {$column < $columns} {incr column} {
     set centre [column_centre $column]
     set names {}

@@ -17,10 +17,25 @@ foreach corner $corners {
 # top leaves are balanced to the tap arrival plus this delay.
 set part_insertion [expr {[info exists env(PART_INSERTION)] ? $env(PART_INSERTION) : 250.0}]
 
+# scan_mode is static in every mode, so it keeps its functional value in
+# the layout. Left free, it would be timed at the core clock through each
+# partition's scan-out gate, and the repair would buffer those false paths.
+# scan_en is static in both modes, so only its hold is kept: its setup at
+# the core clock would size a tree to 5,700 flops and eight partitions for
+# no real path.
+rename read_constraints read_common_constraints
+proc read_constraints {{sdc ""}} {
+    read_common_constraints $sdc
+    set_case_analysis 0 [get_ports scan_mode]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# The partition abstract is the top's copy without obstructions over the
+# edge pins.
 proc read_top_physical {} {
-    global part_views
+    global build_dir
     read_physical
-    read_lef $part_views/svt_part.lef
+    read_lef $build_dir/svt_part.lef
 }
 
 # ---------------------------------------------------------------- geometry
