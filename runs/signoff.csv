@@ -10,7 +10,7 @@ svt_part,excepted_endpoints,0
 svt_part,exceptions,4
 svt_part,hold_slack_ns,0.009744
 svt_part,period_ns,1
-svt_part,power_mw,24.7454
+svt_part,power_mw,19.1436
 svt_part,setup_slack_ns,0.030732
 svt_part,synth_cells,37018
 svt_part,timed_endpoints,28624

@@ -25,7 +25,7 @@ def pin_moved(text):
 
 def chain_cut(text):
     # The first scan flop of chain 0 loses its scan input.
-    return re.subn(r"(- scan_in\[0\]_buffered \( scan_input_buffer_scan_in\[0\] Y \)) \( \S+ SI \)", r"\1", text)
+    return re.subn(r"(- scan_in_0_buffered \( scan_input_buffer_scan_in_0 Y \)) \( \S+ SI \)", r"\1", text)
 
 
 def halo_row(text):
