@@ -72,8 +72,8 @@ S3   An asynchronous reset assertion reaches synchronous    high     Each pin is
      reset can give the running core mixed enable and MU
      values.
 S4   The divider is held from the first synchronizer stage, high     Five stages a synchronizer. The divider is held  ``reset_both`` run at each phase of ``axi_clk``
-     which can be metastable, so ``axi_clk`` can carry a             from the third stages and the domains released   with each pin first
-     short pulse.                                                    from the fifth.
+     which can be metastable, so ``axi_clk`` can carry a             from the fifth stages and the domains released   with each pin first, and the sign-off's
+     short pulse.                                                    two stages later.                                crossing check of each synchronizer
 S5   A cut-off group followed by the same group of the next high     The distributor sets a restart flag when a tone  ``group_rules`` run with a cut-off group
      packet is merged with it, with the old pair, and its            is not above the previous tone of the open       restarted at tone 0 with other stations
      new stations get no update.                                     group, and the flag aborts the open group.

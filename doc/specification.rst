@@ -271,15 +271,17 @@ and every clock gate is open.
 
 Each reset pin is sampled as data by ``clk`` through five stages, with no
 asynchronous clear, so assertion and release are both synchronous and a
-metastable first stage never reaches a register or the divider. The divider
-is held low while the third stages of both synchronizers are asserted. It
-therefore restarts two cycles before either domain leaves reset, every AXI
-register sees an ``axi_clk`` edge in reset, and a reset of one domain alone
-never stops the other's clock. The AXI domain samples its fifth stage as a
-single-cycle path from ``clk``. The core reset reaches the partitions through
-two more register stages, and the distributor and egress use a copy delayed
-alike, so both levels leave reset in the same cycle. Every register but the
-ten synchronizer flip-flops has a synchronous reset and is a scan flip-flop.
+metastable first stage never reaches a register or the divider. Only the
+fifth stage of each synchronizer fans out. The divider is held low while the
+fifth stages of both synchronizers are asserted, and each domain leaves reset
+through two more register stages after its fifth stage. The divider therefore
+restarts two cycles before either domain leaves reset, every AXI register sees
+an ``axi_clk`` edge in reset, and a reset of one domain alone never stops the
+other's clock. The AXI domain samples its delayed reset as a single-cycle path
+from ``clk``. The core reset reaches the partitions through its two stages,
+and the distributor and egress use a copy delayed alike, so both levels leave
+reset in the same cycle. Every register but the ten synchronizer flip-flops
+has a synchronous reset and is a scan flip-flop.
 
 The minimum low time of each reset pin is 4 cycles of ``clk``. One cycle can
 be lost where the first stage samples the edge, and the remaining three hold

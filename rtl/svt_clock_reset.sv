@@ -48,12 +48,12 @@ module svt_clock_reset (
 
   // ---------------------------------------------------------------- divider
 
-  // Held low only while both third stages are asserted, so it restarts two
-  // cycles before either fifth stage releases its domain.
+  // Held low only while both synchronizer outputs are asserted. Each domain
+  // leaves reset two stages later, so the divider restarts two cycles ahead.
   logic divider;
   logic divider_hold;
 
-  assign divider_hold = ~core_stage_n[2] & ~axi_stage_n[2];
+  assign divider_hold = ~core_stage_n[4] & ~axi_stage_n[4];
 
   always_ff @(posedge clk) begin
     if (divider_hold) begin
@@ -75,12 +75,22 @@ module svt_clock_reset (
 
   // ---------------------------------------------------------------- AXI reset
 
-  // The fifth stage is taken on the clk edges where axi_clk falls, or while
-  // the divider is held, and never on a rising axi_clk edge. A flop behind
-  // the divider would race the core flops in zero-delay simulation.
+  logic [1:0] axi_pipe_n;
+
+  always_ff @(posedge clk) begin
+    if (!axi_stage_n[4]) begin
+      axi_pipe_n <= 2'b00;
+    end else begin
+      axi_pipe_n <= {axi_pipe_n[0], 1'b1};
+    end
+  end
+
+  // The delayed reset is taken on the clk edges where axi_clk falls, or
+  // while the divider is held, and never on a rising axi_clk edge. A flop
+  // behind the divider would race the core flops in zero-delay simulation.
   always_ff @(posedge clk) begin
     if (divider || divider_hold) begin
-      if (!axi_stage_n[4]) begin
+      if (!axi_pipe_n[1]) begin
         axi_reset_n <= 1'b0;
       end else begin
         axi_reset_n <= 1'b1;

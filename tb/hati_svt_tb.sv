@@ -26,18 +26,18 @@ module hati_svt_tb;
   localparam int BACKPRESSURE_STALL  = 384;
 
   // Reset windows in clk edges after the first edge that sees a pin fall or
-  // rise. The core is held through five synchronizer stages and two more,
-  // checked with one cycle of margin at each end. The AXI domain samples the
-  // fifth stage on its own edge, so its readies are checked only from two
-  // AXI cycles later.
+  // rise. Each domain is held through five synchronizer stages and two
+  // more, checked with one cycle of margin at each end. The AXI domain
+  // samples its delayed reset on its own edge, so its readies are checked
+  // only from two AXI cycles later.
   localparam int CORE_CLOSED_FROM   = 9;
   localparam int CORE_CLOSED_UNTIL  = 6;
   localparam int CORE_OPEN_AFTER    = 7;
-  localparam int AXI_IN_RESET_FROM  = 5;
-  localparam int AXI_IN_RESET_UNTIL = 4;
-  localparam int AXI_CLOSED_FROM    = 10;
-  localparam int AXI_CLOSED_UNTIL   = 3;
-  localparam int AXI_PROBE_FROM     = 9;
+  localparam int AXI_IN_RESET_FROM  = 7;
+  localparam int AXI_IN_RESET_UNTIL = 6;
+  localparam int AXI_CLOSED_FROM    = 12;
+  localparam int AXI_CLOSED_UNTIL   = 5;
+  localparam int AXI_PROBE_FROM     = 11;
   localparam int AXI_SAMPLE_CYCLES  = 2;
 
   localparam int RUN_LIMIT_CYCLES   = 400000;
