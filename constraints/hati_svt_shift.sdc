@@ -13,8 +13,14 @@ set hold_uncertainty      8.0
 # The AXI branch takes this clock through the scan clock mux in shift mode,
 # so one clock reaches every flop.
 create_clock -name scan_clk -period $clock_period [get_ports clk]
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks scan_clk]
-set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks scan_clk]
+
+# The forwarded AXI clock carries the scan clock through the mux, so it is
+# a clock at its port in this mode too, not data.
+create_generated_clock -name axi_clk_out -source [get_pins u_clock_reset.u_clock_mux.u_cell/Y] \
+    -master_clock scan_clk -divide_by 1 [get_ports axi_clk_out]
+
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
 
 # ---------------------------------------------------------------- variation
 
@@ -55,7 +61,7 @@ set_output_delay {*}$outside -min $shift_delay_min [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {dec_valid dec_data[*] pre_ready s_axi_*} -filter "direction == input"]
 set_input_delay  {*}$outside -max $shift_delay_max $functional_inputs
 set_input_delay  {*}$outside -min $shift_delay_min $functional_inputs
-set functional_outputs [get_ports {dec_ready pre_valid pre_data[*] s_axi_* axi_clk_out} -filter "direction == output"]
+set functional_outputs [get_ports {dec_ready pre_valid pre_data[*] s_axi_*} -filter "direction == output"]
 set_output_delay {*}$outside -max $shift_delay_max $functional_outputs
 set_output_delay {*}$outside -min $shift_delay_min $functional_outputs
 

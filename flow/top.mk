@@ -3,7 +3,7 @@
 # ============================================================================
 
 .SECONDEXPANSION:
-.PHONY: synth-top floorplan-top grid-top place-top htree-top cts-top route-top fill-top \
+.PHONY: synth-top floorplan-top grid-top place-top htree-top cts-top route-top fill-top eco-top \
         taps-top bumps-top gds-top top early-top signoff-top clean-top FORCE
 
 TOP          := hati_svt
@@ -97,6 +97,25 @@ cts-top:       $(TOP_B)/8_clock_tree.def
 route-top:     $(TOP_B)/9_route.def
 fill-top:      $(TOP_B)/10_fill.def
 
+# ---------------------------------------------------------------- ECO
+
+# The last setup misses are repaired on the routed database by sizing, in a
+# session with the slow corner alone.
+TOP_INPUTS_eco := $(TOP_B)/10_fill.def $(TOP_DIR)/eco.tcl $(TOP_COMMON)
+
+$(TOP_B)/11_eco.def: $(TOP_STAMPS)/eco.sha
+	@mkdir -p $(TOP_B)/logs
+	CORNERS=slow $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/11_eco.log $(TOP_DIR)/eco.tcl > /dev/null || { tail -30 $(TOP_B)/logs/11_eco.log; exit 1; }
+
+# Hold in shift mode, where the AXI registers take the core clock early
+TOP_INPUTS_eco_shift := $(TOP_B)/11_eco.def $(TOP_DIR)/eco_shift.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
+
+$(TOP_B)/12_eco_shift.def: $(TOP_STAMPS)/eco_shift.sha
+	@mkdir -p $(TOP_B)/logs
+	$(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/12_eco_shift.log $(TOP_DIR)/eco_shift.tcl > /dev/null || { tail -30 $(TOP_B)/logs/12_eco_shift.log; exit 1; }
+
+eco-top: $(TOP_B)/12_eco_shift.def
+
 # ---------------------------------------------------------------- bumps
 
 # Feed points of the bump mesh, in the form of the sign-off's power sources
@@ -110,7 +129,7 @@ bumps-top: $(TOP_B)/reports/power_sources.toml
 # ---------------------------------------------------------------- tap arrivals
 
 # One session a corner, after the clock tree and again after fill
-TAP_STAGE ?= 10_fill
+TAP_STAGE ?= 12_eco_shift
 TOP_INPUTS_taps = $(TOP_B)/$(TAP_STAGE).def $(TOP_DIR)/tap_report.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
 
 $(TOP_B)/reports/tap_arrival_slow.txt: $(TOP_STAMPS)/taps.sha
@@ -121,10 +140,10 @@ taps-top: $(TOP_B)/reports/tap_arrival_slow.txt
 
 # ---------------------------------------------------------------- GDS
 
-TOP_INPUTS_gds := $(TOP_B)/10_fill.def $(TOP_DIR)/gds.py $(TOP_B)/svt_part.lef $(PART_GDS)
+TOP_INPUTS_gds := $(TOP_B)/12_eco_shift.def $(TOP_DIR)/gds.py $(TOP_B)/svt_part.lef $(PART_GDS)
 
 $(TOP_B)/$(TOP).gds: $(TOP_STAMPS)/gds.sha
-	$(PINNED) klayout -zz -rd def=$(TOP_B)/10_fill.def -rd out=$@ -rd design=$(TOP) \
+	$(PINNED) klayout -zz -rd def=$(TOP_B)/12_eco_shift.def -rd out=$@ -rd design=$(TOP) \
 	    -rd part_lef=$(TOP_B)/svt_part.lef -rd part_gds=$(PART_GDS) -r $(TOP_DIR)/gds.py \
 	    > $(TOP_B)/logs/gds.log 2>&1 || { tail -20 $(TOP_B)/logs/gds.log; exit 1; }
 
@@ -132,7 +151,7 @@ gds-top: $(TOP_B)/$(TOP).gds
 
 # ---------------------------------------------------------------- all
 
-top: fill-top taps-top bumps-top gds-top
+top: eco-top taps-top bumps-top gds-top
 
 # Constraints and taps on the placed top, before the tree
 early-top: $(TOP_B)/6_place.def

@@ -41,6 +41,8 @@ read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef $views/$design.lef
+    # A small merge factor keeps the obstructions beside the edge pins
+    # clear of the landing spot, where the top's wires would break spacing.
+    write_abstract_lef -bloat_factor 2 $views/$design.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$design.v
 }

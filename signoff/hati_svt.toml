@@ -10,7 +10,7 @@ patience = 3
 
 [files]
 synth = "build/hati_svt/synth.v"
-def   = "build/hati_svt/10_fill.def"
+def   = "build/hati_svt/12_eco_shift.def"
 gds   = "build/hati_svt/hati_svt.gds"
 
 # ---------------------------------------------------------------- power
@@ -898,6 +898,15 @@ sdc  = ["constraints/hati_svt_func.sdc"]
 name = "shift"
 sdc  = ["constraints/hati_svt_shift.sdc"]
 
+# ---------------------------------------------------------------- clocks
+
+# In shift mode the forwarded AXI clock carries the scan clock.
+[[timing.clock]]
+name = "axi_clk_out"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
 # ---------------------------------------------------------------- scan ports in func
 
 # Scan pins are held by the tester in functional mode, and their paths end
@@ -924,6 +933,24 @@ name = "svt_part"
 lef  = "build/hati_svt/svt_part.lef"
 gds  = "build/svt_part/svt_part.gds"
 lib  = { slow = "build/svt_part/views/svt_part_slow.lib", typical = "build/svt_part/views/svt_part_typical.lib", fast = "build/svt_part/views/svt_part_fast.lib" }
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers sit at word addresses, so the byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register holds these bits; the widest, the calibration words, use 11:0 and 27:16"
 
 # ---------------------------------------------------------------- crossings
 

@@ -193,7 +193,13 @@ foreach half {0 1} {
 # clock, so the AXI branch starts three levels early and has room for the
 # divider, the mux and the gate of the calibration table.
 set root  [drive htree_root $htree_cell $root_loads $root_x [row_y 1]]
-set trunk [drive htree_trunk $htree_cell [concat [input_pin $root] $early] $port_x [expr {$core_bottom + 2 * $row_height}]]
+
+# The divider and the mux hang on a leaf buffer of their own beside them,
+# so the long trunk wire never reaches their clock pins, whose slew would
+# otherwise be over the limit.
+set early_insts [list $divider $clock_mux]
+set early_leaf [drive htree_leaf_early $leaf_cell $early {*}[sink_centre $early_insts]]
+set trunk [drive htree_trunk $htree_cell [concat [input_pin $root] [input_pin $early_leaf]] $port_x [expr {$core_bottom + 2 * $row_height}]]
 set root_net  [[output_net $root] getName]
 set trunk_net [[output_net $trunk] getName]
 

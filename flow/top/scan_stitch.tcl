@@ -156,6 +156,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $listing
 
+# The partitions' chains leave through the AND gates of the RTL, which
+# would drive their ports straight. Each such port gets a buffer of its own
+# at the pin, like the top's chains.
+for {set bit 0} {$bit < $scan_first_chain} {incr bit} {
+    set out_term [$block findBTerm "scan_out\[$bit\]"]
+    set out_net  [$out_term getNet]
+    set driver {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} continue
+    lassign [pin_place $out_term] x y
+    set inner [new_net "scan_out_unbuffered_$bit"]
+    foreach iterm [$out_net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set buffer [new_cell $buffer_master "scan_out_buffer_$bit" $x $y]
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $out_net
+}
+
 # Tie cells and port buffers whose constant no longer reaches anything
 set swept 1
 while {$swept} {
