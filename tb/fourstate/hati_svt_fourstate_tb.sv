@@ -12,7 +12,7 @@ module hati_svt_fourstate_tb;
   localparam real PERIOD_NS       = 1.0;
   localparam int  PRE_RESET       = 3;    // cycles from X before the reset
   localparam int  RESET_CYCLES    = 4;    // the pins' minimum low time
-  localparam int  SETTLE_CYCLES   = 5;    // synchronizer stages behind the pins
+  localparam int  SETTLE_CYCLES   = 7;    // synchronizer stages and reset stages behind the pins
   localparam int  VECTOR_TIMEOUT  = 400;
   localparam int  AXI_TIMEOUT     = 40;
 
