@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -209,3 +209,15 @@ pictures:
 	$(call PICTURE,$(B)/8_route.def,0.12,doc/svt_part_placed.png,)
 	$(call PICTURE,build/hati_svt/1_floorplan.def,0.5,doc/hati_svt_floorplan.png,$(PL))
 	$(call PICTURE,build/hati_svt/6_route.def,0.5,doc/layout.png,$(PL))
+
+# ---------------------------------------------------------------- sign-off
+
+# Every level from its RTL to GDS and views, each level's sign-off run and
+# the project's own checks. A failing item stops nothing after it, so the
+# whole list of misses is seen in one pass.
+signoff:
+	$(MAKE) part
+	-signoff run signoff/svt_part.toml -j 8
+	$(MAKE) top
+	-signoff run signoff/hati_svt.toml -j 8
+	$(MAKE) -k checks

@@ -465,3 +465,10 @@ read, because the next power step takes ``v >> 3``. A clock gate held open
 while the logic behind it is idle changes power only. The egress merge may
 take either partition of a column first, and the core snapshot of the
 counters may be taken one cycle later, since both orders are free.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at the commit that declares it in the README. Later RTL
+changes need a reason from a report, a review or a failing test, named in
+their commit.
