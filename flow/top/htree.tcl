@@ -194,11 +194,12 @@ foreach half {0 1} {
 # divider, the mux and the gate of the calibration table.
 set root  [drive htree_root $htree_cell $root_loads $root_x [row_y 1]]
 
-# The divider and the mux hang on a leaf buffer of their own beside them,
-# so the long trunk wire never reaches their clock pins, whose slew would
-# otherwise be over the limit.
+# The divider and the mux hang on a buffer of their own beside them, so
+# the long trunk wire never reaches their clock pins, whose slew would
+# otherwise be over the limit. Its name keeps it out of the leaf trees,
+# which are padded to the partitions' insertion.
 set early_insts [list $divider $clock_mux]
-set early_leaf [drive htree_leaf_early $leaf_cell $early {*}[sink_centre $early_insts]]
+set early_leaf [drive htree_early $leaf_cell $early {*}[sink_centre $early_insts]]
 set trunk [drive htree_trunk $htree_cell [concat [input_pin $root] [input_pin $early_leaf]] $port_x [expr {$core_bottom + 2 * $row_height}]]
 set root_net  [[output_net $root] getName]
 set trunk_net [[output_net $trunk] getName]
