@@ -21,4 +21,5 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 003 svt_part   6fea31b   sign-off   +0.031  0        +0.010  0        0     19,194    003_partition_signoff_2
 004 hati_svt   bedee6c   sign-off   +0.035  0        -0.234  0        8     201,680   004_top_signoff_1
 005 hati_svt   863aa16   ECO        +0.045  0        +0.010  0        4     201,680   005_top_rebuild
+006 svt_part   38b8e56   sign-off   +0.031  0        +0.010  0        0     19,194    006_partition_signoff_3
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
