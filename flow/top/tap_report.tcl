@@ -11,8 +11,13 @@ set corner [lindex $corners 0]
 set stage  $env(TAP_STAGE)
 open_stage $stage 1
 
-if {[string match *route* $stage]} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A routed stage is extracted; before routing the wires are estimated.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
