@@ -123,6 +123,7 @@ foreach inst [$block getInsts] {
 }
 set gates    [dict create]
 set leaves   [dict create]
+set part_loads [dict create]
 set early    {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
@@ -167,16 +168,34 @@ dict for {column pins} $leaves {
     lappend leaf_nets [[output_net $inst] getName]
 }
 dict for {column pins} $gates {
-    dict lappend column_loads $column {*}$pins
+    foreach pin $pins {
+        set gate [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[string match u_gate_part* [$gate getName]]} {
+            dict lappend part_loads $column $pin
+        } else {
+            dict lappend column_loads $column $pin
+        }
+    }
 }
 
 
 # ---------------------------------------------------------------- H-tree
 
+# Each column has two buffers side by side on the half arm: one drives
+# only the gates of its two partitions, so that every column carries the
+# same load to the taps, and the other drives the top's gates and leaf
+# buffer of that column, whose number differs from column to column.
+# Both are one level below the half arm, so the top leaves keep their depth.
+# A column without top loads has the first buffer alone.
 set column_nets {}
 set half_loads [dict create]
 for {set column 0} {$column < $columns} {incr column} {
-    set inst [drive htree_column$column $htree_cell [dict get $column_loads $column] [lindex $column_x $column] [row_y 1]]
+    set inst [drive htree_column$column $htree_cell [dict get $part_loads $column] [lindex $column_x $column] [row_y 1]]
+    dict lappend half_loads [expr {$column / 2}] [input_pin $inst]
+    lappend column_nets [[output_net $inst] getName]
+    if {![dict exists $column_loads $column]} continue
+    set inst [drive htree_strip$column $htree_cell [dict get $column_loads $column] \
+                  [expr {[lindex $column_x $column] + 2.0}] [row_y 1]]
     dict lappend half_loads [expr {$column / 2}] [input_pin $inst]
     lappend column_nets [[output_net $inst] getName]
 }
@@ -203,6 +222,64 @@ set early_leaf [drive htree_early $leaf_cell $early {*}[sink_centre $early_insts
 set trunk [drive htree_trunk $htree_cell [concat [input_pin $root] [input_pin $early_leaf]] $port_x [expr {$core_bottom + 2 * $row_height}]]
 set root_net  [[output_net $root] getName]
 set trunk_net [[output_net $trunk] getName]
+
+# ---------------------------------------------------------------- shift-mode balance
+
+# In the functional mode the AXI branch starts behind the divider, in
+# shift mode at the mux's test input, which comes earlier by the divider's
+# clock-to-output and the inverter behind it. A short chain of buffers on
+# the test input makes up that difference at the slow corner, so that the
+# AXI registers keep their place against the core registers in both modes
+# and shift-mode hold asks for no padding that would cost functional setup.
+source [file dirname [info script]]/arrival.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set test_pin [get_pins [lsearch -inline -glob $early *u_clock_mux*]]
+set func_pin ""
+foreach iterm [$clock_mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} continue
+        foreach input [[$driver getInst] getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach source [[$input getNet] getITerms] {
+                if {[$source isOutputSignal] && [$source getInst] eq $divider} {
+                    set func_pin [get_pins [get_full_name [get_pins -of_objects [get_cells [$clock_mux getName]] \
+                                                              -filter "name == [[$iterm getMTerm] getName]"]]]
+                }
+            }
+        }
+    }
+}
+if {$func_pin eq ""} { error "no functional input of [$clock_mux getName] behind the divider" }
+
+set test_cell BUFx2_ASAP7_75t_L
+lassign [sink_centre [list $clock_mux]] mux_x mux_y
+set added 0
+while {$added < 12} {
+    set test_time [clock_arrival $test_pin slow]
+    set func_time [clock_arrival $func_pin slow]
+    if {$test_time eq "" || $func_time eq ""} { error "no arrival at the scan clock mux inputs" }
+    if {$test_time >= $func_time - 4.0} break
+    # The rows beside the mux are full of fixed clock cells: the chain
+    # takes the nearest row with a free site.
+    set buffer [insert_buffer -buffer_cell $test_cell -load_pins $test_pin -buffer_name htree_test$added \
+                    -net_name htree_test$added -location [list $mux_x $mux_y]]
+    set inst [$block findInst [get_full_name $buffer]]
+    set placed 0
+    foreach row {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+        if {![catch {place_fixed $inst $mux_x [expr {$mux_y + $row * $row_height}]}]} {
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} { error "no free site for the test clock chain near $mux_x $mux_y" }
+    estimate_parasitics -placement
+    incr added
+}
+puts [format "H-tree: %d buffers on the test clock, arrivals %.1f (test) and %.1f (functional) ps at the slow corner" \
+          $added [clock_arrival $test_pin slow] [clock_arrival $func_pin slow]]
 
 # ---------------------------------------------------------------- AXI leaves
 
