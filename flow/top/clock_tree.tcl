@@ -77,10 +77,12 @@ detailed_placement
 
 estimate_parasitics -placement
 
-# The margins cover what routing took: 40 ps of setup and 15 ps of hold
-# between the tree and the extracted layout.
+# The setup margin covers what routing took, 40 ps between the tree and
+# the extracted layout. Hold keeps 5 ps: the routed stages repair hold on
+# extracted wires one corner a session, and a larger margin here padded
+# paths that the sign-off does not find short, at both corners at once.
 repair_timing -setup -setup_margin 25 -skip_cell_moves
-repair_timing -hold -hold_margin 15 -skip_cell_moves
+repair_timing -hold -hold_margin 5 -skip_cell_moves
 detailed_placement
 check_placement
 
