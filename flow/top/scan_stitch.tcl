@@ -59,31 +59,64 @@ proc port_input_net {port} {
 
 # ---------------------------------------------------------------- chains by place
 
-# Flops are cut into vertical stripes of equal count, west to east, one
-# stripe a chain. Each chain runs down the west half of its stripe and
-# back up the east half, so both ends face the north scan pins.
-set flops {}
+# The AXI clock branch comes from the divider and the core branch from the
+# H-tree arms, and the two agree at the slow corner only: at the fast one
+# the AXI registers are clocked about 100 ps earlier. A scan path between
+# the two would need that much padding, so each chain holds flops of one
+# branch. A flop belongs to the AXI branch when its clock, through a clock
+# gate or not, comes from the scan clock mux.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[string match *u_clock_mux.u_cell [$driver getName]]} { return axi }
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin eq "NULL"} { return core }
+        set net [$clock_pin getNet]
+    }
+    return core
+}
+
+set groups [dict create axi {} core {}]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         set box [$inst getBBox]
-        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        dict lappend groups [expr {[clock_source $inst] eq "axi" ? "axi" : "core"}] $flop
     }
 }
-set flop_count [llength $flops]
-set per_chain [expr {int(ceil(double($flop_count) / $scan_chains))}]
-if {$per_chain > $scan_chain_limit} {
-    puts "Error: $flop_count flops need chains of $per_chain, over $scan_chain_limit"
-    exit 1
-}
+set flop_count [expr {[llength [dict get $groups axi]] + [llength [dict get $groups core]]}]
 
-set flops [lsort -integer -index 1 $flops]
+# Chains go to the two branches by their share of the flops, at least
+# one each. Flops of a branch are cut into vertical stripes of equal
+# count, west to east, one stripe a chain. Each chain runs down the west
+# half of its stripe and back up the east half, so both ends face the
+# north scan pins.
+set axi_chains [expr {max(1, round(double($scan_chains) * [llength [dict get $groups axi]] / $flop_count))}]
+set branch_chains [dict create axi $axi_chains core [expr {$scan_chains - $axi_chains}]]
+set per_chain 0
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set stripe [lrange $flops [expr {$chain * $flop_count / $scan_chains}] [expr {($chain + 1) * $flop_count / $scan_chains - 1}]]
-    set half [expr {[llength $stripe] / 2}]
-    set west [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set east [lsort -integer -index 2 [lrange $stripe $half end]]
-    lappend chains [lmap flop [concat $west $east] { lindex $flop 0 }]
+foreach branch {axi core} {
+    set members [lsort -integer -index 1 [dict get $groups $branch]]
+    set count [llength $members]
+    set number [dict get $branch_chains $branch]
+    for {set chain 0} {$chain < $number} {incr chain} {
+        set stripe [lrange $members [expr {$chain * $count / $number}] [expr {($chain + 1) * $count / $number - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set west [lsort -integer -decreasing -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+        set east [lsort -integer -index 2 [lrange $stripe $half end]]
+        lappend chains [lmap flop [concat $west $east] { lindex $flop 0 }]
+        set per_chain [expr {max($per_chain, [llength $stripe])}]
+    }
+    puts "Scan stitch: $count flops of the $branch branch in $number chains"
+}
+if {$per_chain > $scan_chain_limit} {
+    puts "Error: chains of $per_chain flops, over $scan_chain_limit"
+    exit 1
 }
 
 # The divider is clocked from the trunk, some 400 ps ahead of the leaves,
