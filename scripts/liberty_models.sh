@@ -15,7 +15,7 @@ mkdir -p "$work"
 libs=""
 for vt in RVT LVT SLVT; do
     for group in INVBUF AO OA SIMPLE SEQ; do
-        found=$(ls "$kit"/asap7sc7p5t_${group}_${vt}_TT_nldm_{211120,220122,220123}.lib* 2>/dev/null | head -1)
+        found=$(ls "$kit"/asap7sc7p5t_${group}_${vt}_TT_nldm_{211120,220122,220123}.lib* 2>/dev/null | head -1 || true)
         [ -n "$found" ] || { echo "liberty_models: no $group $vt library in $kit"; exit 1; }
         zcat -f "$found" > "$work/${group}_${vt}.lib"
         libs="$libs $work/${group}_${vt}.lib"
