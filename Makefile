@@ -185,7 +185,7 @@ check-floorplan-top:
 	python3 scripts/check_floorplan.py top build/hati_svt/5_scan_stitch.def --lef $(PL)
 
 check-cells-top:
-	python3 scripts/check_cells.py top $(TOP_B)/12_eco_shift.def --lef $(PL)
+	python3 scripts/check_cells.py top $(TOP_B)/13_eco_shift.def --lef $(PL)
 
 check-scan-top:
 	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(B)/views/svt_part.v $(B)/9_fill.def $(PL)
@@ -208,7 +208,7 @@ pictures:
 	$(call PICTURE,$(B)/1_floorplan.def,0.12,doc/svt_part_floorplan.png,)
 	$(call PICTURE,$(B)/8_route.def,0.12,doc/svt_part_placed.png,)
 	$(call PICTURE,build/hati_svt/1_floorplan.def,0.5,doc/hati_svt_floorplan.png,$(PL))
-	$(call PICTURE,$(TOP_B)/12_eco_shift.def,0.5,doc/layout.png,$(PL))
+	$(call PICTURE,$(TOP_B)/13_eco_shift.def,0.5,doc/layout.png,$(PL))
 
 # ---------------------------------------------------------------- sign-off
 

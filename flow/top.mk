@@ -107,14 +107,28 @@ $(TOP_B)/11_eco.def: $(TOP_STAMPS)/eco.sha
 	@mkdir -p $(TOP_B)/logs
 	CORNERS=slow $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/11_eco.log $(TOP_DIR)/eco.tcl > /dev/null || { tail -30 $(TOP_B)/logs/11_eco.log; exit 1; }
 
-# Hold in shift mode, where the AXI registers take the core clock early
-TOP_INPUTS_eco_shift := $(TOP_B)/11_eco.def $(TOP_DIR)/eco_shift.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
+# Functional hold with both corners, so that setup at the slow one holds
+TOP_INPUTS_eco_hold := $(TOP_B)/11_eco.def $(TOP_DIR)/eco_hold.tcl $(TOP_COMMON)
 
-$(TOP_B)/12_eco_shift.def: $(TOP_STAMPS)/eco_shift.sha
+$(TOP_B)/11_eco_hold.def: $(TOP_STAMPS)/eco_hold.sha
 	@mkdir -p $(TOP_B)/logs
-	$(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/12_eco_shift.log $(TOP_DIR)/eco_shift.tcl > /dev/null || { tail -30 $(TOP_B)/logs/12_eco_shift.log; exit 1; }
+	$(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/11_eco_hold.log $(TOP_DIR)/eco_hold.tcl > /dev/null || { tail -30 $(TOP_B)/logs/11_eco_hold.log; exit 1; }
 
-eco-top: $(TOP_B)/12_eco_shift.def
+# Setup at the slow corner once more, with the hold buffers kept
+TOP_INPUTS_eco_setup := $(TOP_B)/11_eco_hold.def $(TOP_DIR)/eco_setup.tcl $(TOP_COMMON)
+
+$(TOP_B)/12_eco_setup.def: $(TOP_STAMPS)/eco_setup.sha
+	@mkdir -p $(TOP_B)/logs
+	CORNERS=slow $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/12_eco_setup.log $(TOP_DIR)/eco_setup.tcl > /dev/null || { tail -30 $(TOP_B)/logs/12_eco_setup.log; exit 1; }
+
+# Hold in shift mode at the fast corner, in a session of its own, last
+TOP_INPUTS_eco_shift := $(TOP_B)/12_eco_setup.def $(TOP_DIR)/eco_shift.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
+
+$(TOP_B)/13_eco_shift.def: $(TOP_STAMPS)/eco_shift.sha
+	@mkdir -p $(TOP_B)/logs
+	CORNERS=fast $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/13_eco_shift.log $(TOP_DIR)/eco_shift.tcl > /dev/null || { tail -30 $(TOP_B)/logs/13_eco_shift.log; exit 1; }
+
+eco-top: $(TOP_B)/13_eco_shift.def
 
 # ---------------------------------------------------------------- bumps
 
@@ -129,7 +143,7 @@ bumps-top: $(TOP_B)/reports/power_sources.toml
 # ---------------------------------------------------------------- tap arrivals
 
 # One session a corner, after the clock tree and again after fill
-TAP_STAGE ?= 12_eco_shift
+TAP_STAGE ?= 13_eco_shift
 TOP_INPUTS_taps = $(TOP_B)/$(TAP_STAGE).def $(TOP_DIR)/tap_report.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
 
 $(TOP_B)/reports/tap_arrival_slow.txt: $(TOP_STAMPS)/taps.sha
@@ -140,10 +154,10 @@ taps-top: $(TOP_B)/reports/tap_arrival_slow.txt
 
 # ---------------------------------------------------------------- GDS
 
-TOP_INPUTS_gds := $(TOP_B)/12_eco_shift.def $(TOP_DIR)/gds.py $(TOP_B)/svt_part.lef $(PART_GDS)
+TOP_INPUTS_gds := $(TOP_B)/13_eco_shift.def $(TOP_DIR)/gds.py $(TOP_B)/svt_part.lef $(PART_GDS)
 
 $(TOP_B)/$(TOP).gds: $(TOP_STAMPS)/gds.sha
-	$(PINNED) klayout -zz -rd def=$(TOP_B)/12_eco_shift.def -rd out=$@ -rd design=$(TOP) \
+	$(PINNED) klayout -zz -rd def=$(TOP_B)/13_eco_shift.def -rd out=$@ -rd design=$(TOP) \
 	    -rd part_lef=$(TOP_B)/svt_part.lef -rd part_gds=$(PART_GDS) -r $(TOP_DIR)/gds.py \
 	    > $(TOP_B)/logs/gds.log 2>&1 || { tail -20 $(TOP_B)/logs/gds.log; exit 1; }
 

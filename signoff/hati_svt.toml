@@ -10,7 +10,7 @@ patience = 3
 
 [files]
 synth = "build/hati_svt/synth.v"
-def   = "build/hati_svt/12_eco_shift.def"
+def   = "build/hati_svt/13_eco_shift.def"
 gds   = "build/hati_svt/hati_svt.gds"
 
 # ---------------------------------------------------------------- power

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl  Timing ECO on the routed and filled top
+# eco.tcl  Timing ECO on the routed and filled top, slow corner
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -9,29 +9,29 @@ source [file dirname [info script]]/setup.tcl
 # paths on delays that no sign-off corner sees.
 open_stage 10_fill 1
 set_dont_use $dont_use
+set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
+# The extraction is handed to the timer (-for_timing); without it the
+# timer keeps the wires that it had before, which here are none.
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max > $build_dir/reports/eco_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_wns.txt
+report_tns >> $build_dir/reports/eco_wns.txt
 report_checks -path_delay max -group_path_count 5 > $build_dir/reports/eco_paths_before.txt
 
 # ---------------------------------------------------------------- repair
 
-# Only sizes change, so that the routed buses along the strip keep their
-# wires; the margin covers extraction against the sign-off's own.
+# Setup, hold and slew limits at the slow corner on extracted wires. Each
+# round reroutes what changed and extracts again, and a round that loses
+# is taken back. The setup margin covers the difference between this
+# extraction and the sign-off's own, 22 ps on the AXI reset paths.
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_cell_moves
-detailed_placement
-check_placement
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build_dir/reports/eco_drc.rpt -verbose 0
+repair_routed_timing -setup_margin 30 -hold_margin 5 \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_drc.rpt -verbose 0]
 
 # ---------------------------------------------------------------- fill
 
@@ -49,7 +49,7 @@ save_stage 11_eco
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max >> $build_dir/reports/eco_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_wns.txt
 report_tns >> $build_dir/reports/eco_wns.txt

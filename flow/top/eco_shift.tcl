@@ -1,38 +1,43 @@
 # ============================================================================
-# eco_shift.tcl  Hold repair of the routed top in shift mode
+# eco_shift.tcl  Hold repair of the routed top in shift mode, fast corner
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
-# In shift mode the AXI registers take the core clock through the scan
-# clock mux, ahead of the divider, so they launch earlier than in the
-# functional mode and their paths into the partitions need hold buffers
-# that the functional repair never sees.
-read_db $build_dir/11_eco.odb
+# Shift mode holds scan_en and scan_mode at 1, as the sign-off does, and
+# the session loads the fast corner alone, where shift hold is tightest.
+# The AXI branch takes the port clock through the scan clock mux in this
+# mode, behind the chain of buffers that stands in for the divider.
+read_db $build_dir/12_eco_setup.odb
 set ::clock_tree_built 1
 read_sdc $env(SDC_SHIFT)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# Hold repair may take the kit's delay cells, which the platform's list
+# bars with every xp67 cell: each gives about three buffers' delay for
+# 1.4 times a buffer's area.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min > $build_dir/reports/eco_shift_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift_paths_before.txt
 
 # ---------------------------------------------------------------- repair
 
+# Hold only: setup in this mode has the long shift period, and limits were
+# repaired in the functional session. This is the last stage, after the
+# setup repair, whose sizing took 15 ps of shift hold on input ports; the
+# margin covers the difference between this extraction and the
+# sign-off's own.
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -start_incremental
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $build_dir/reports/eco_shift_drc.rpt -verbose 0
+repair_routed_timing -hold_margin 10 -skip_design \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_shift_drc.rpt -verbose 0]
 
 # ---------------------------------------------------------------- fill
 
@@ -46,10 +51,10 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-save_stage 12_eco_shift
+save_stage 13_eco_shift
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -min >> $build_dir/reports/eco_shift_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift_paths_after.txt
