@@ -200,12 +200,21 @@ for {set column 0} {$column < $columns} {incr column} {
     lappend column_nets [[output_net $inst] getName]
 }
 
+# Each root arm runs 157 um on M6, and the router lays the two arms on
+# different tracks with different jogs: at sign-off's extraction the west
+# arm took 62 ps and the east one 45, which spread the taps by 26 ps. A
+# repeater in the middle of each arm quarters the wire delay of each
+# piece, and with it the difference that routing makes. It stands a row
+# below the arm, since the column buffers take the arm's row there.
 set half_nets {}
 set root_loads {}
 foreach half {0 1} {
     set inst [drive htree_half$half $htree_cell [dict get $half_loads $half] [lindex $half_x $half] [row_y 1]]
-    lappend root_loads [input_pin $inst]
     lappend half_nets [[output_net $inst] getName]
+    set middle [drive htree_arm$half $htree_cell [input_pin $inst] \
+                    [expr {([lindex $half_x $half] + $root_x) / 2.0}] [row_y -1]]
+    lappend root_loads [input_pin $middle]
+    lappend half_nets [[output_net $middle] getName]
 }
 
 # The divider and the test input of the scan clock mux take the trunk
