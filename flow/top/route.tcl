@@ -7,26 +7,6 @@ source [file dirname [info script]]/setup.tcl
 open_stage 8_clock_tree 1
 set_dont_use $dont_use
 
-# ---------------------------------------------------------------- pin edges
-
-# A via from M6 that lands on a partition pin at its inner end puts its M5
-# enclosure beside the obstruction rows of the abstract, 0.024 um away,
-# which breaks M5 spacing. A thin M6 obstruction over each pin edge keeps
-# such vias off the pins, so the router reaches them on M5 from the strip.
-set pin_band 0.2
-set m6 [[ord::get_db_tech] findLayer M6]
-foreach inst [partitions] {
-    set box [$inst getBBox]
-    if {[partition_index $inst] < $columns} {
-        set y0 [$box yMin]
-        set y1 [expr {$y0 + [dbu $pin_band]}]
-    } else {
-        set y1 [$box yMax]
-        set y0 [expr {$y1 - [dbu $pin_band]}]
-    }
-    odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] $y0 [$box xMax] $y1
-}
-
 # ---------------------------------------------------------------- global route
 
 # M8 and M9 carry the bump mesh alone.
