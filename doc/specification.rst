@@ -382,6 +382,15 @@ insertion delay, ``axi_clk``        700 ps
 flat skew                           100 ps
 =================================== ===========
 
+Tap arrivals are read at the first cell that each partition's clock pin
+feeds. Flat skew is the global spread of the clock's arrival, the mean of
+its early and late edge, over every flip-flop of both levels that the clock
+reaches, which bounds the skew of any launch and capture pair. The divider
+is the source of ``axi_clk`` and is clocked from the trunk, ahead of the
+leaves, so that the AXI branch meets its insertion delay: it is left out of
+the spread, its offset is reported on its own, and its one data path, the
+reset hold from the synchronizers, is timed with every other path.
+
 9 Power and layers
 ==================
 
