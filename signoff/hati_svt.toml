@@ -977,3 +977,17 @@ name    = "fourstate_unreset"
 build   = "python3 tests/faults/fourstate_unreset.py"
 command = "make check-fourstate"
 says    = "unknown control output"
+
+[[fault]]
+name    = "cells_channel_widened_top"
+build   = "python3 tests/faults/damage_cells.py channel_widened build/hati_svt/13_eco_shift.def"
+command = "make check-cells-top"
+says    = "channel between"
+needs   = ["build/hati_svt/13_eco_shift.def", "build/svt_part/views/svt_part.lef"]
+
+[[fault]]
+name    = "cells_hold_flood_top"
+build   = "python3 tests/faults/damage_cells.py hold_flood build/hati_svt/13_eco_shift.def"
+command = "make check-cells-top"
+says    = "hold buffers take"
+needs   = ["build/hati_svt/13_eco_shift.def", "build/svt_part/views/svt_part.lef"]
