@@ -15,40 +15,40 @@ budgets. The faults that they could show are listed in the following table,
 with the fix now in the specification and the test or run that covers each.
 No requirement was eased.
 
-==== ====================================================== ======== =============================================== ================================================
-Item Failing case                                           Severity Fix                                             Covered by
-==== ====================================================== ======== =============================================== ================================================
-R1   With ``p = g mod 8``, group 248 and the next symbol's  high     Rotated deal ``p = (g + g div 8) mod 8``, local  workload run of two back-to-back symbols, the
-     group 0 reach partition 0 back to back. The second              group ``g div 8``, group restored at the egress. latency figure taken over every group
+==== ====================================================== ======== ================================================= ================================================
+Item Failing case                                           Severity Fix                                               Covered by
+==== ====================================================== ======== ================================================= ================================================
+R1   With ``p = g mod 8``, group 248 and the next symbol's  high     Rotated deal ``p = (g + g div 8) mod 8``, local    workload run of two back-to-back symbols, the
+     group 0 reach partition 0 back to back. The second              group ``g div 8``, group restored at the egress.   latency figure taken over every group
      group waits for the first's write-back and its                  A partition's groups are then at least seven
      latency reaches 76 to 81 cycles.                                groups apart.
-R2   A group left open by a missing last tone merges with   high     Pair fixed by the first tone naming a valid      ``group_rules`` run: missing last tone, station
-     the next, stations changing inside a group mix two              station, other-station tones left out and        change, equal slots, another local group,
-     gradients, and equal slots write one word twice.                counted, slot b cleared when equal to slot a,    enable cleared mid-group
+R2   A group left open by a missing last tone merges with   high     Pair fixed by the first tone naming a valid        ``group_rules`` run: missing last tone, station
+     the next, stations changing inside a group mix two              station, other-station tones left out and          change, equal slots, another local group,
+     gradients, and equal slots write one word twice.                counted, slot b cleared when equal to slot a,      enable cleared mid-group
                                                                      another local group aborts, a cleared enable
                                                                      aborts.
-R3   With ``h_dl[0] = 0``, the start vector (1, 0, 0, 0)    high     Start from ``v = h_dl`` for an invalid entry,    ``numerics`` run: a receive chain at zero and a
-     gives ``u = 0`` and the vector stays zero for ever.             block shifts before every narrowing, and a       zero calibration coefficient, checked bit for bit
-                                                                     floor rule (S2).                                 against the model
-R4   A flush of an open group's station is undone by the    high     A flushed slot is marked, writes nothing and     ``flush`` run: flush in mid-group, no vector, then
-     group's write-back, which sets the entry valid again.           sends no vector.                                 a restart from zero
-R5   With each reset synchronized in its own domain and the high     Both pins synchronized by ``clk``, the divider   ``reset_core``, ``reset_axi`` and ``reset_both``
-     divider stopped in a joint reset, the AXI synchronizer          held only while both are asserted (S3, S4).      runs, and the four-state reset simulation
+R3   With ``h_dl[0] = 0``, the start vector (1, 0, 0, 0)    high     Start from ``v = h_dl`` for an invalid entry,      ``numerics`` run: a receive chain at zero and a
+     gives ``u = 0`` and the vector stays zero for ever.             block shifts before every narrowing, and a         zero calibration coefficient, checked bit for bit
+                                                                     floor rule (S2).                                   against the model
+R4   A flush of an open group's station is undone by the    high     A flushed slot is marked, writes nothing and       ``flush`` run: flush in mid-group, no vector, then
+     group's write-back, which sets the entry valid again.           sends no vector.                                   a restart from zero
+R5   With each reset synchronized in its own domain and the high     Both pins synchronized by ``clk``, the divider     ``reset_core``, ``reset_axi`` and ``reset_both``
+     divider stopped in a joint reset, the AXI synchronizer          held only while both are asserted (S3, S4).        runs, and the four-state reset simulation
      has no clock, and AXI registers never see an edge in
      reset.
-R6   Eight top chains hold 3,200 flip-flops against about   high     18 chains a partition and 12 at the top, 156 in  chain-length check in CI and the scan shift
-     3,500 to 4,000, and 16 partition chains hold 6,400              all, at most 400 flip-flops each with 15%        simulation through every chain
+R6   Eight top chains hold 3,200 flip-flops against about   high     18 chains a partition and 12 at the top, 156 in    chain-length check in CI and the scan shift
+     3,500 to 4,000, and 16 partition chains hold 6,400              all, at most 400 flip-flops each with 15%          simulation through every chain
      against about 5,700.                                            headroom at the first synthesis.
-R7   The latency table left out the second station's SRAM   medium   Reads issued once the group's pair is fixed, and ``group_latency_cycles`` against 72 in the
-     read and the second vector on the one output port.              the second vector counted (69 cycles).          workload run
-R8   A 125 x 110 um partition is at 53% before the tree,    medium   First estimate 130 x 115 um and a die of about   floorplan check of the final partition
-     hold and repeater cells, and near 57% after them.               560 x 285 um, derived again from synthesis.     utilization
-R9   With ``p_s`` on the shared multipliers a tone needs 18 medium   The MAC has its own squarers for ``p_s``.        synthesis cell report per unit and the latency
-     products and 5 cycles, and the latency reaches 83.                                                               figure
-R10  Counted from the clock pin, the 400 ps precoder output medium   Port budgets count from the mean clock arrival   sign-off timing of ``dec_*`` and ``pre_*`` at SS
-     delay fails at SS with about 500 ps of insertion.               at the registers, and the port registers are     and FF, and the flat timing run
+R7   The latency table left out the second station's SRAM   medium   Reads issued once the group's pair is fixed, and   ``group_latency_cycles`` against 72 in the
+     read and the second vector on the one output port.              the second vector counted (69 cycles).            workload run
+R8   A 125 x 110 um partition is at 53% before the tree,    medium   First estimate 130 x 115 um and a die of about     floorplan check of the final partition
+     hold and repeater cells, and near 57% after them.               560 x 285 um, derived again from synthesis.       utilization
+R9   With ``p_s`` on the shared multipliers a tone needs 18 medium   The MAC has its own squarers for ``p_s``.          synthesis cell report per unit and the latency
+     products and 5 cycles, and the latency reaches 83.                                                                 figure
+R10  Counted from the clock pin, the 400 ps precoder output medium   Port budgets count from the mean clock arrival     sign-off timing of ``dec_*`` and ``pre_*`` at SS
+     delay fails at SS with about 500 ps of insertion.               at the registers, and the port registers are       and FF, and the flat timing run
                                                                      clocked at the mean insertion.
-==== ====================================================== ======== =============================================== ================================================
+==== ====================================================== ======== ================================================= ================================================
 
 2 Second reading
 ================
@@ -56,31 +56,31 @@ R10  Counted from the clock pin, the 400 ps precoder output medium   Port budget
 A second reading of the plan worked six more cases. Each held for the plan and
 is fixed in the specification, as the following table gives.
 
-==== ====================================================== ======== =============================================== ================================================
-Item Failing case                                           Severity Fix                                             Covered by
-==== ====================================================== ======== =============================================== ================================================
-S1   For ``h = (1, j, 0, 0)`` and ``c = 1``, the power step high     ``h_dl[k] = conj(c[k] h[k])`` for the power step ``numerics`` run and the model, which follows the
-     gives ``v = (1, j, 0, 0)/sqrt(2)``, so the station              and the start vector. The precoder applies       specification
+==== ====================================================== ======== ================================================= ================================================
+Item Failing case                                           Severity Fix                                               Covered by
+==== ====================================================== ======== ================================================= ================================================
+S1   For ``h = (1, j, 0, 0)`` and ``c = 1``, the power step high     ``h_dl[k] = conj(c[k] h[k])`` for the power step   ``numerics`` run and the model, which follows the
+     gives ``v = (1, j, 0, 0)/sqrt(2)``, so the station              and the start vector. The precoder applies         specification
      receives ``1 + j j = 0``. The downlink needs the                ``v`` without conjugation.
      conjugate.
-S2   With ``mu = 1/16`` and a new station, the first group  high     On a floor hit the entry is written with ``h``   ``numerics`` run with a small MU, checked against
-     gives a tiny ``h``, the step falls below the floor,             and ``v = D16 >> 1`` and set valid, with no      the model
+S2   With ``mu = 1/16`` and a new station, the first group  high     On a floor hit the entry is written with ``h``     ``numerics`` run with a small MU, checked against
+     gives a tiny ``h``, the step falls below the floor,             and ``v = D16 >> 1`` and set valid, with no        the model
      the entry stays invalid, and the next group starts              vector sent, so the estimate keeps growing.
      from ``h = 0`` again, for ever.
-S3   An asynchronous reset assertion reaches synchronous    high     Each pin is sampled as data through its          ``reset_axi`` run in mid-traffic and the
-     resets as data inside their setup window, so an AXI             synchronizer on assertion too.                   crossing check of the sign-off
+S3   An asynchronous reset assertion reaches synchronous    high     Each pin is sampled as data through its            ``reset_axi`` run in mid-traffic and the
+     resets as data inside their setup window, so an AXI             synchronizer on assertion too.                     crossing check of the sign-off
      reset can give the running core mixed enable and MU
      values.
-S4   The divider is held from the first synchronizer stage, high     Five stages a synchronizer. The divider is held  ``reset_both`` run at each phase of ``axi_clk``
-     which can be metastable, so ``axi_clk`` can carry a             from the fifth stages and the domains released   with each pin first, and the sign-off's
-     short pulse.                                                    two stages later.                                crossing check of each synchronizer
-S5   A cut-off group followed by the same group of the next high     The distributor sets a restart flag when a tone  ``group_rules`` run with a cut-off group
-     packet is merged with it, with the old pair, and its            is not above the previous tone of the open       restarted at tone 0 with other stations
+S4   The divider is held from the first synchronizer stage, high     Five stages a synchronizer. The divider is held    ``reset_both`` run at each phase of ``axi_clk``
+     which can be metastable, so ``axi_clk`` can carry a             from the fifth stages and the domains released     with each pin first, and the sign-off's
+     short pulse.                                                    two stages later.                                  crossing check of each synchronizer
+S5   A cut-off group followed by the same group of the next high     The distributor sets a restart flag when a tone    ``group_rules`` run with a cut-off group
+     packet is merged with it, with the old pair, and its            is not above the previous tone of the open         restarted at tone 0 with other stations
      new stations get no update.                                     group, and the flag aborts the open group.
-S6   A calibration update during traffic lets one group use high     Staging register for antennas 0 to 2, committed  ``axi`` run with a calibration write between
-     two old and two new coefficients, which can null the            with antenna 3 in one cycle.                     groups in traffic
+S6   A calibration update during traffic lets one group use high     Staging register for antennas 0 to 2, committed    ``axi`` run with a calibration write between
+     two old and two new coefficients, which can null the            with antenna 3 in one cycle.                       groups in traffic
      beam.
-==== ====================================================== ======== =============================================== ================================================
+==== ====================================================== ======== ================================================= ================================================
 
 3 Checked and sound
 ===================

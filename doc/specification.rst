@@ -162,20 +162,20 @@ conjugated, each computed exactly.
 
 The formats are given in the following table.
 
-================ ======== ================ =====================================
-Quantity         Width    Format           Note
-================ ======== ================ =====================================
-``y[k]``, ``x_s`` 12 + 12 Q1.11           from the ingress word
-``h_s[k]``       24 + 24  Q3.21            SRAM: high 16 bits in the 256x128,
-                                           low 8 in the 256x64
-``H[k]``         16 + 16  Q3.13            ``h >> 8``, the multiplier operand
-``c[k]``         12 + 12  Q2.10            calibration
-``v[k]``         15 + 15  Q1.14            stored steering vector
-age              8        unsigned         stored with ``v``
-``g_s[k]``       34 + 34  integer, /2^24   gradient accumulator
-``p_s``          28       unsigned, /2^22  power accumulator
-``mu``           8        unsigned, /2^8   MU register
-================ ======== ================ =====================================
+================== ======== ================ =====================================
+Quantity           Width    Format           Note
+================== ======== ================ =====================================
+``y[k]``, ``x_s``  12 + 12  Q1.11            from the ingress word
+``h_s[k]``         24 + 24  Q3.21            SRAM: high 16 bits in the 256x128,
+                                             low 8 in the 256x64
+``H[k]``           16 + 16  Q3.13            ``h >> 8``, the multiplier operand
+``c[k]``           12 + 12  Q2.10            calibration
+``v[k]``           15 + 15  Q1.14            stored steering vector
+age                8        unsigned         stored with ``v``
+``g_s[k]``         34 + 34  integer, /2^24   gradient accumulator
+``p_s``            28       unsigned, /2^22  power accumulator
+``mu``             8        unsigned, /2^8   MU register
+================== ======== ================ =====================================
 
 The 256x128 channel word holds the high 16 bits of ``h[k]`` I and Q at bits
 ``32k+15:32k`` and ``32k+31:32k+16``. The 256x64 word holds the low 8 bits at
