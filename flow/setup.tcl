@@ -88,6 +88,20 @@ proc stage_hook {name} {
     global env
     if {[info exists env(LAYOUT_HOOKS)] && [file exists $env(LAYOUT_HOOKS)/$name.tcl]} {
         uplevel #0 [list source $env(LAYOUT_HOOKS)/$name.tcl]
+        return 1
+    }
+    return 0
+}
+
+# Extraction of the routed layout for the timer. The layout tool's hook
+# hands it over directly; OpenROAD goes through a SPEF file.
+proc timed_extraction {} {
+    global platform build_dir
+    set ::extraction_rules $platform/rcx_patterns.rules
+    if {![stage_hook timed_extraction]} {
+        extract_parasitics -ext_model_file $::extraction_rules
+        write_spef $build_dir/timed.spef
+        read_spef $build_dir/timed.spef
     }
 }
 

@@ -35,7 +35,7 @@ $(TOP_STAMPS)/%.sha: $$(TOP_INPUTS_$$*) FORCE
 
 FORCE:
 
-TOP_COMMON := flow/setup.tcl $(TOP_DIR)/setup.tcl $(TOP_SDC_FUNC) $(PART_FILES) $(TOP_B)/svt_part.lef
+TOP_COMMON := flow/setup.tcl $(TOP_DIR)/setup.tcl $(TOP_SDC_FUNC) $(PART_FILES) $(TOP_B)/svt_part.lef $(wildcard tools/hooks/*.tcl)
 
 # ---------------------------------------------------------------- partition abstract
 

@@ -9,14 +9,13 @@ source [file dirname [info script]]/setup.tcl
 # paths on delays that no sign-off corner sees.
 open_stage 10_fill 1
 set_dont_use $dont_use
-set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
-# The extraction is handed to the timer (-for_timing); without it the
-# timer keeps the wires that it had before, which here are none.
+# The extraction is handed to the timer; without that the timer keeps
+# the wires that it had before, which here are none.
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -max > $build_dir/reports/eco_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_wns.txt
 report_tns >> $build_dir/reports/eco_wns.txt
@@ -24,14 +23,16 @@ report_checks -path_delay max -group_path_count 5 > $build_dir/reports/eco_paths
 
 # ---------------------------------------------------------------- repair
 
-# Setup, hold and slew limits at the slow corner on extracted wires. Each
-# round reroutes what changed and extracts again, and a round that loses
-# is taken back. The setup margin covers the difference between this
-# extraction and the sign-off's own, 22 ps on the AXI reset paths.
+# Setup, hold and slew limits at the slow corner on extracted wires, by
+# the layout tool's routed repair (tools/hooks/top_eco.tcl), which reroutes
+# what changed and extracts again in rounds. The setup margin covers the
+# difference between this extraction and the sign-off's own, 22 ps on the
+# AXI reset paths.
 set_routing_layers -signal M2-M7 -clock M2-M7
-repair_routed_timing -setup_margin 30 -hold_margin 5 \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_drc.rpt -verbose 0]
+set eco_setup_margin 30
+set eco_hold_margin  5
+set eco_drc_report   $build_dir/reports/eco_drc.rpt
+if {![stage_hook top_eco]} { error "the routed repair of this stage needs the layout tool's hook" }
 
 # ---------------------------------------------------------------- fill
 
@@ -49,7 +50,7 @@ save_stage 11_eco
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -max >> $build_dir/reports/eco_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_wns.txt
 report_tns >> $build_dir/reports/eco_wns.txt

@@ -14,12 +14,11 @@ set_dont_use $dont_use
 # bars with every xp67 cell: each gives about three buffers' delay for
 # 1.4 times a buffer's area.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -min > $build_dir/reports/eco_hold_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_hold_paths_before.txt
 
@@ -53,6 +52,6 @@ save_stage 11_eco_hold
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -min >> $build_dir/reports/eco_hold_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_hold_paths_after.txt

@@ -11,25 +11,25 @@ source [file dirname [info script]]/setup.tcl
 # with the hold buffers kept.
 open_stage 11_eco_hold 1
 set_dont_use $dont_use
-set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -max > $build_dir/reports/eco_setup_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_setup_wns.txt
 report_checks -path_delay max -group_path_count 5 > $build_dir/reports/eco_setup_paths_before.txt
 
 # ---------------------------------------------------------------- repair
 
-# The margin covers the difference between this extraction and the
-# sign-off's own, which read setup 20 to 40 ps worse.
+# Setup alone, with no buffer taken out, by the layout tool's routed
+# repair (tools/hooks/top_eco_setup.tcl). The margin covers the difference
+# between this extraction and the sign-off's own, which read setup 20 to
+# 40 ps worse.
 set_routing_layers -signal M2-M7 -clock M2-M7
-repair_routed_timing -setup_margin 40 -skip_hold -skip_design \
-    -repair_args [list -skip_buffer_removal] \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_setup_drc.rpt -verbose 0]
+set eco_setup_margin 40
+set eco_drc_report   $build_dir/reports/eco_setup_drc.rpt
+if {![stage_hook top_eco_setup]} { error "the routed repair of this stage needs the layout tool's hook" }
 
 # ---------------------------------------------------------------- fill
 
@@ -47,7 +47,7 @@ save_stage 12_eco_setup
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -max >> $build_dir/reports/eco_setup_wns.txt
 report_worst_slack -min >> $build_dir/reports/eco_setup_wns.txt
 report_tns >> $build_dir/reports/eco_setup_wns.txt

@@ -18,12 +18,11 @@ set_dont_use $dont_use
 # bars with every xp67 cell: each gives about three buffers' delay for
 # 1.4 times a buffer's area.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-set rules $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- routed timing
 
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -min > $build_dir/reports/eco_shift_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift_paths_before.txt
 
@@ -34,10 +33,11 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift
 # setup repair, whose sizing took 15 ps of shift hold on input ports; the
 # margin covers the difference between this extraction and the
 # sign-off's own.
+# The layout tool's routed repair does it (tools/hooks/top_eco_shift.tcl).
 set_routing_layers -signal M2-M7 -clock M2-M7
-repair_routed_timing -hold_margin 10 -skip_design \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/eco_shift_drc.rpt -verbose 0]
+set eco_hold_margin 10
+set eco_drc_report  $build_dir/reports/eco_shift_drc.rpt
+if {![stage_hook top_eco_shift]} { error "the routed repair of this stage needs the layout tool's hook" }
 
 # ---------------------------------------------------------------- fill
 
@@ -55,6 +55,6 @@ save_stage 13_eco_shift
 
 # ---------------------------------------------------------------- result
 
-extract_parasitics -for_timing -ext_model_file $rules
+timed_extraction
 report_worst_slack -min >> $build_dir/reports/eco_shift_wns.txt
 report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift_paths_after.txt

@@ -28,7 +28,7 @@ save_stage 10_fill
 
 # ---------------------------------------------------------------- routed timing
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+timed_extraction
 report_worst_slack -max > $build_dir/reports/route_wns.txt
 report_worst_slack -min >> $build_dir/reports/route_wns.txt
 report_tns >> $build_dir/reports/route_wns.txt

@@ -316,8 +316,6 @@ create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.08 M7 0.08}
 foreach net [concat $trunk_net $root_net $half_nets $column_nets] {
     assign_ndr -ndr htree -net $net
 }
-set_net_routing -layers M7-M7 [get_nets $trunk_net]
-set_net_routing -layers M6-M6 [get_nets [concat $root_net $half_nets $column_nets]]
 
 set tap_nets {}
 foreach inst [partitions] {
@@ -325,7 +323,12 @@ foreach inst [partitions] {
     lappend tap_nets [$net getName]
     assign_ndr -ndr htree -net [$net getName]
 }
-set_net_routing -layers M7-M7 [get_nets $tap_nets]
+
+# The layout tool's hook (tools/hooks/htree_layers.tcl) holds each net to
+# its layer: trunk and taps on M7, root, half and column arms on M6.
+set htree_vertical_nets   [concat $trunk_net $tap_nets]
+set htree_horizontal_nets [concat $root_net $half_nets $column_nets]
+if {![stage_hook htree_layers]} { error "the H-tree's layers need the layout tool's hook" }
 
 # Later repairs would buffer the long arms for slew at one side only and
 # unbalance the taps by 40 ps, so the H-tree nets are left untouched.

@@ -17,7 +17,7 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    timed_extraction
 } else {
     estimate_parasitics -placement
 }
