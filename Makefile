@@ -128,6 +128,8 @@ $(B)/views/$(DESIGN).lef: $(STAMPS)/views.sha
 	@mkdir -p $(B)/views
 	$(foreach corner,$(VIEW_CORNERS),CORNERS=$(corner) $(LAYOUT) $(B)/logs/views_$(corner).log flow/views.tcl > /dev/null || { tail -20 $(B)/logs/views_$(corner).log; exit 1; };)
 
+$(B)/views/$(DESIGN)_exact.lef: $(B)/views/$(DESIGN).lef
+
 views-part: $(B)/views/$(DESIGN).lef
 
 part: place-part equivalence-part route-part gds-part views-part

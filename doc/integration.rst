@@ -18,6 +18,8 @@ View                File                                         Make target
 =================== ============================================ ==================
 Partition GDS       ``build/svt_part/svt_part.gds``              ``gds-part``
 Partition abstract  ``build/svt_part/views/svt_part.lef``        ``views-part``
+Abstract, as drawn  ``build/svt_part/views/svt_part_exact.lef``  ``views-part``
+Top's abstract      ``build/hati_svt/svt_part.lef``              ``top``
 Partition timing    ``build/svt_part/views/svt_part_<c>.lib``    ``views-part``
 Partition netlist   ``build/svt_part/views/svt_part.v``          ``views-part``
 Partition SPEF      ``build/svt_part/views/svt_part_<c>.spef``   ``views-part``
@@ -31,6 +33,17 @@ corner loaded, from constraints without driving cells, so that the fast view
 never carries slow clock-to-output delays. The SRAMs are the kit's
 ``fakeram`` macros, which have a typical view only and no drawn layout, so
 their timing is an estimate and their area in the GDS is an empty box.
+
+The partition abstract merges neighbouring shapes into obstructions (a bloat
+of twice the minimum spacing), which keeps the top's router out of narrow
+gaps inside the partition. Its edge pins end 84 nm inside the partition,
+where each pin's own M5 stub goes on as obstruction, and a pin end that
+meets an obstruction breaks the M5 end-of-line keep-out in a check of the
+top. The top therefore lays out with its own copy: the drawn stub that
+continues each edge pin, up to its via into the partition, is part of the
+pin's port; within 0.2 um of each pin and its stub the obstructions are the
+drawn metal of the abstract written without merging; elsewhere the merged
+obstructions stand unchanged.
 
 2 Clocks and resets
 ===================

@@ -39,10 +39,11 @@ TOP_COMMON := flow/setup.tcl $(TOP_DIR)/setup.tcl $(TOP_SDC_FUNC) $(PART_FILES) 
 
 # ---------------------------------------------------------------- partition abstract
 
-# A copy of the abstract without the obstruction rows over the edge pins
-$(TOP_B)/svt_part.lef: $(PART_VIEWS)/svt_part.lef $(TOP_DIR)/part_lef.py
+# A copy of the abstract with the drawn metal along the edge pins, their
+# stubs joined to them (the views stage writes both abstracts)
+$(TOP_B)/svt_part.lef: $(PART_VIEWS)/svt_part.lef $(PART_VIEWS)/svt_part_exact.lef $(TOP_DIR)/part_lef.py
 	@mkdir -p $(@D)
-	python3 $(TOP_DIR)/part_lef.py $< $@
+	python3 $(TOP_DIR)/part_lef.py $(PART_VIEWS)/svt_part.lef $(PART_VIEWS)/svt_part_exact.lef $@
 
 # ---------------------------------------------------------------- synthesis
 

@@ -44,5 +44,8 @@ if {$corner eq "slow"} {
     # A small merge factor keeps the obstructions beside the edge pins
     # clear of the landing spot, where the top's wires would break spacing.
     write_abstract_lef -bloat_factor 2 $views/$design.lef
+    # The same abstract with the metal as drawn: the top takes the edge
+    # band from it, where the merged rows would stand beside its wire ends.
+    write_abstract_lef -bloat_factor 0 $views/${design}_exact.lef
     write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/$design.v
 }

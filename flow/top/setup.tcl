@@ -30,8 +30,8 @@ proc read_constraints {{sdc ""}} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
-# The partition abstract is the top's copy without obstructions over the
-# edge pins.
+# The partition abstract is the top's copy, with the drawn metal along the
+# edge pins and each pin's stub joined to its port (flow/top/part_lef.py).
 proc read_top_physical {} {
     global build_dir
     read_physical
@@ -56,7 +56,8 @@ set row_height      0.27
 
 # Cells of the clock network go on legal sites and are fixed, so that
 # legalization moves the logic around them instead. The nearest free
-# site on the row is taken, since taps and other fixed cells stand there.
+# site on the row is taken, within 40 sites (2.16 um), since taps and
+# other fixed cells stand there.
 proc place_fixed {inst x y} {
     global core_margin row_height
     set block [ord::get_db_block]
@@ -72,7 +73,9 @@ proc place_fixed {inst x y} {
         if {[microns [$box yMax]] <= $base + 0.001 || [microns [$box yMin]] >= $base + $row_height - 0.001} continue
         lappend fixed [list [microns [$box xMin]] [microns [$box xMax]]]
     }
-    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set steps {0}
+    for {set step 1} {$step <= 40} {incr step} { lappend steps $step [expr {-$step}] }
+    foreach step $steps {
         set left [expr {$core_margin + ($first + $step) * $site}]
         set clear 1
         foreach span $fixed {
@@ -82,6 +85,7 @@ proc place_fixed {inst x y} {
         if {$clear} break
     }
     if {!$clear} { error "no free site for [$inst getName] near $x $y" }
+    if {$step != 0} { puts [format "place_fixed: %s %d sites off %.3f %.3f" [$inst getName] $step $x $y] }
     set orientation [expr {$row % 2 ? "MX" : "R0"}]
     $inst setPlacementStatus PLACED
     place_inst -name [$inst getName] -location [list $left $base] -orientation $orientation -status FIRM
