@@ -470,10 +470,13 @@ sweep            every entry of every partition after reset, queues backed up
 
 A few mutants of the sign-off's draws change nothing that this specification
 requires, and are listed here. A stored vector's three lowest bits are never
-read, because the next power step takes ``v >> 3``. A clock gate held open
-while the logic behind it is idle changes power only. The egress merge may
-take either partition of a column first, and the core snapshot of the
-counters may be taken one cycle later, since both orders are free.
+read, because the next power step takes ``v >> 3``. The shift ``z`` of step 1
+of section 4.3 is never formed for ``q`` below 2^14, because the power
+accumulator starts each group at delta and only adds squares, so a change to
+``z`` for smaller values is never seen. A clock gate held open while the logic
+behind it is idle changes power only. The egress merge may take either
+partition of a column first, and the core snapshot of the counters may be
+taken one cycle later, since both orders are free.
 
 13 RTL freeze
 =============
