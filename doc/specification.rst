@@ -474,9 +474,11 @@ read, because the next power step takes ``v >> 3``. The shift ``z`` of step 1
 of section 4.3 is never formed for ``q`` below 2^14, because the power
 accumulator starts each group at delta and only adds squares, so a change to
 ``z`` for smaller values is never seen. A clock gate held open while the logic
-behind it is idle changes power only. The egress merge may take either
-partition of a column first, and the core snapshot of the counters may be
-taken one cycle later, since both orders are free.
+behind it is idle changes power only. So does a reset window of the top's gate
+enables that never closes, which keeps the strip, distributor, egress and
+counter gates open in every cycle. The egress merge may take either partition
+of a column first, and the core snapshot of the counters may be taken one
+cycle later, since both orders are free.
 
 13 RTL freeze
 =============
