@@ -19,14 +19,19 @@ working tree.
 2 Result
 ========
 
-When this record was first written, the run had passed 26 checks and its
-routing check was on the last tiles of its second tiling, with no marker
-found in both tilings so far::
+The run passed, SIGNOFF PASS with 30 checks in 2 hours 21 minutes. The
+last lines of its log::
 
-    PASS  lvs          7 of 7 items passed, 650 s
-    PASS  ir           2 of 2 items passed, 790 s
-    PASS  mutants      2 of 2 items passed, 3482 s
     PASS  drc          3 of 3 items passed, 4382 s
+    PASS  routing      6 of 6 items passed, 8415 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 8 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hati_svt: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its recorded figures equal run 009's: setup slack +51.8 ps, hold slack
++10.0 ps, 27,908 timed endpoints, power 159.27 mW, 20,846 cells.
 
 Worst slack in the run's timing reports:
 

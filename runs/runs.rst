@@ -25,4 +25,5 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 007 hati_svt   13b5d36   sign-off   +0.007  0        +0.011  0        1,693 201,680   007_top_signoff_2
 008 hati_svt   8ae8764   sign-off   +0.056  0        +0.013  0        n/a   201,680   008_top_signoff_3
 009 hati_svt   49a6d63   sign-off   +0.052  0        +0.010  0        0     201,680   009_top_signoff_4
+010 hati_svt   cc3ef09   sign-off   +0.052  0        +0.010  0        0     201,680   010_top_signoff_5
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
