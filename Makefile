@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -34,6 +34,9 @@ help:
 	@echo "make part               all of the above"
 	@echo "make signoff-part       the sign-off run of the partition"
 	@echo "make clean-part         removes $(B)"
+	@echo "make top                the top to GDS and views (flow/top.mk)"
+	@echo "make handoff            the hand-off views of both levels in build/handoff"
+	@echo "make signoff            every level from RTL, the sign-off runs and the own checks"
 
 # ---------------------------------------------------------------- content stamps
 
@@ -216,10 +219,35 @@ pictures:
 
 # Every level from its RTL to GDS and views, each level's sign-off run and
 # the project's own checks. A failing item stops nothing after it, so the
-# whole list of misses is seen in one pass.
+# whole list of misses is seen in one pass; the target fails at the end if
+# any of them failed.
 signoff:
 	$(MAKE) part
-	-signoff run signoff/svt_part.toml -j 8
-	$(MAKE) top
-	-signoff run signoff/hati_svt.toml -j 8
-	$(MAKE) -k checks
+	status=0; \
+	signoff run signoff/svt_part.toml -j 8 || status=1; \
+	$(MAKE) top handoff || status=1; \
+	signoff run signoff/hati_svt.toml -j 8 || status=1; \
+	$(MAKE) -k checks || status=1; \
+	[ $$status -eq 0 ] || { echo "make signoff: some levels or checks failed"; exit 1; }
+
+# ---------------------------------------------------------------- hand-off
+
+# The views that chip integration takes, gathered from both levels: the
+# merged GDS of the top and each level's abstract, timing models by
+# corner, netlist, parasitics by corner and constraints by mode, with a
+# list of checksums. The top's netlist instantiates svt_part eight times,
+# and each instance takes the partition's netlist and parasitics.
+HANDOFF := build/handoff
+HANDOFF_FILES = $(TOP_B)/$(TOP).gds $(B)/$(DESIGN).gds \
+                $(TOP_B)/views/$(TOP).lef $(B)/views/$(DESIGN).lef \
+                $(TOP_B)/views/$(TOP).v $(B)/views/$(DESIGN).v \
+                $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib $(TOP_B)/views/$(TOP)_$(corner).spef \
+                    $(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
+                $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(SDC_FUNC) $(SDC_SHIFT)
+
+handoff: gds-part views-part gds-top views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF): $(words $(HANDOFF_FILES)) files"

@@ -11,11 +11,19 @@ Hati-SVT integration notes
 
 Hati-SVT is delivered as one hardened block, ``hati_svt``, that contains
 eight copies of the hardened partition ``svt_part``. Every view is rebuilt by
-``make`` from this repository. The following table lists them.
+``make`` from this repository, and ``make handoff`` gathers the views that
+chip integration takes, of both levels, in ``build/handoff`` with a list of
+their SHA-256 checksums. The following table lists them.
 
 =================== ============================================ ==================
 View                File                                         Make target
 =================== ============================================ ==================
+Top GDS, merged     ``build/hati_svt/hati_svt.gds``              ``gds-top``
+Top abstract        ``build/hati_svt/views/hati_svt.lef``        ``views-top``
+Top timing          ``build/hati_svt/views/hati_svt_<c>.lib``    ``views-top``
+Top netlist         ``build/hati_svt/views/hati_svt.v``          ``views-top``
+Top SPEF            ``build/hati_svt/views/hati_svt_<c>.spef``   ``views-top``
+Top constraints     ``constraints/hati_svt_{func,shift}.sdc``    none
 Partition GDS       ``build/svt_part/svt_part.gds``              ``gds-part``
 Partition abstract  ``build/svt_part/views/svt_part.lef``        ``views-part``
 Abstract, as drawn  ``build/svt_part/views/svt_part_exact.lef``  ``views-part``
@@ -23,14 +31,21 @@ Top's abstract      ``build/hati_svt/svt_part.lef``              ``top``
 Partition timing    ``build/svt_part/views/svt_part_<c>.lib``    ``views-part``
 Partition netlist   ``build/svt_part/views/svt_part.v``          ``views-part``
 Partition SPEF      ``build/svt_part/views/svt_part_<c>.spef``   ``views-part``
-Top GDS             ``build/hati_svt/hati_svt.gds``              ``gds-top``
-Top constraints     ``constraints/hati_svt_{func,shift}.sdc``    none
+Partition constr.   ``constraints/svt_part_{func,shift}.sdc``    none
 =================== ============================================ ==================
 
 The corner ``<c>`` is ``slow`` (SS, 0.63 V, 100 C), ``typical`` or ``fast``
-(FF). Each partition timing view is written in a session with only its own
-corner loaded, from constraints without driving cells, so that the fast view
-never carries slow clock-to-output delays. The SRAMs are the kit's
+(FF). Each timing view, of either level, is written in a session with only
+its own corner loaded, from the functional constraints without driving
+cells, so that the fast view never carries slow clock-to-output delays and
+no port driver is counted into the arcs. ``scan_en`` and ``scan_mode`` are
+left free there, so that the models keep the scan arcs; the chip's
+constraints hold them by case analysis as the constraints of each mode do.
+The top's timing model times each partition by the partition's view of the
+same corner. The top's GDS holds the eight partitions; the top's netlist and
+SPEF stop at the partition instances, which take the partition's netlist and
+SPEF. The top's abstract carries ``VDD`` and ``VSS`` as the M9 straps of the
+supply mesh. The SRAMs are the kit's
 ``fakeram`` macros, which have a typical view only and no drawn layout, so
 their timing is an estimate and their area in the GDS is an empty box.
 
@@ -65,7 +80,8 @@ asserted and restarts two core cycles before either domain leaves reset.
 ``scan_mode`` high opens every clock gate and clocks the AXI domain from
 ``clk``. ``scan_en`` selects shift. There are 178 chains: chains ``20p`` to
 ``20p + 19`` run through partition ``u_part<p>`` and chains 160 to 177
-through the top's own registers. Each chain holds at most 320 flip-flops.
+through the top's own registers. In the layout of run 009 each chain holds
+at most 347 flip-flops (the project's scan check).
 Scan outputs are low whenever ``scan_mode`` is low.
 
 4 Physical

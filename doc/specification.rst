@@ -411,6 +411,9 @@ flip-flop, and every clock gate is open in scan mode. Chains hold at most 400
 flip-flops and stay inside one level. The first synthesis gives 6,358
 registers a partition and 5,668 at the top, so the partition has 20 chains and
 the top 18, at most 318 and 315 flip-flops a chain, with over 20% headroom.
+In the layout of run 009, after scan replacement, a partition holds 6,926
+scan flip-flops on its 20 chains and the longest chain of either level has
+347, within the limit of 400.
 Scan outputs are held low outside ``scan_mode``.
 
 11 Partition port budgets

@@ -4,7 +4,7 @@
 
 .SECONDEXPANSION:
 .PHONY: synth-top floorplan-top grid-top place-top htree-top cts-top route-top fill-top eco-top \
-        taps-top bumps-top gds-top top early-top signoff-top clean-top FORCE
+        taps-top bumps-top gds-top views-top top early-top signoff-top clean-top FORCE
 
 TOP          := hati_svt
 TOP_B        ?= build/$(TOP)
@@ -164,9 +164,24 @@ $(TOP_B)/$(TOP).gds: $(TOP_STAMPS)/gds.sha
 
 gds-top: $(TOP_B)/$(TOP).gds
 
+# ---------------------------------------------------------------- views
+
+# The top's hand-off views, one session a corner, from the final stage:
+# abstract, timing model and parasitics by corner, netlist
+TOP_VIEW_STAGE := 13_eco_shift
+TOP_VIEW_CORNERS := slow fast typical
+TOP_INPUTS_views := $(TOP_B)/$(TOP_VIEW_STAGE).def $(TOP_DIR)/views.tcl $(TOP_COMMON)
+
+$(TOP_B)/views/$(TOP).lef: $(TOP_STAMPS)/views.sha
+	@mkdir -p $(TOP_B)/views $(TOP_B)/logs
+	$(foreach corner,$(TOP_VIEW_CORNERS),CORNERS=$(corner) VIEW_STAGE=$(TOP_VIEW_STAGE) $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/views_$(corner).log \
+	    $(TOP_DIR)/views.tcl > /dev/null || { tail -20 $(TOP_B)/logs/views_$(corner).log; exit 1; };)
+
+views-top: $(TOP_B)/views/$(TOP).lef
+
 # ---------------------------------------------------------------- all
 
-top: eco-top taps-top bumps-top gds-top
+top: eco-top taps-top bumps-top gds-top views-top
 
 # Constraints and taps on the placed top, before the tree
 early-top: $(TOP_B)/6_place.def
