@@ -26,4 +26,6 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 008 hati_svt   8ae8764   sign-off   +0.056  0        +0.013  0        n/a   201,680   008_top_signoff_3
 009 hati_svt   49a6d63   sign-off   +0.052  0        +0.010  0        0     201,680   009_top_signoff_4
 010 hati_svt   cc3ef09   sign-off   +0.052  0        +0.010  0        0     201,680   010_top_signoff_5
+011 svt_part   fb247ee   sign-off   +0.031  0        +0.010  0        0     19,194    011_make_signoff_clean
+011 hati_svt   fb247ee   sign-off   +0.052  0        +0.010  0        0     201,680   011_make_signoff_clean
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
