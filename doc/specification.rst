@@ -32,6 +32,53 @@ conjugation. Section 4 defines every step to the bit, and the reference model
 The ports, words, registers and the outcome of colliding requests are given in
 the interface document. This document covers how the block produces them.
 
+1.1 Size
+--------
+
+The requirements estimate 27,000 cells a partition and 15,000 at the top,
+about 231,000 in all. The first synthesis, with ``NUM_CMUL`` at its smallest
+setting of 4, corrected the plan to the sizes in the following table. The
+24 SRAMs are placed in addition. Nothing was added to reach a size, and no
+function was left out to cut one.
+
+============ =============== ============== =============
+Level        Estimate        Synthesis      Ratio
+============ =============== ============== =============
+svt_part     27,000          37,018         1.37
+hati_svt     15,000          20,846         1.39
+All levels   231,000         317,000        1.37
+============ =============== ============== =============
+
+The limits of both levels plan twice the estimate as a ceiling on the cell
+count, because synthesis settings alone move a count by half.
+
+The synthesis cell report of the partition splits its cells by unit as the
+following table gives. The four complex multipliers and the refresh unit
+(the reciprocal, square root and normalizers of section 4.3) take half the
+partition. The MAC holds the eight squarers of ``p_s`` beside the error and
+gradient datapath, and the store holds the 256 entry-valid flip-flops with
+their set and flush logic.
+
+==================================== =========== ===========================
+Unit                                 Cells       Module
+==================================== =========== ===========================
+Complex multipliers, 4               8,320       ``part_cmul``
+Refresh                              9,225       ``part_refresh``
+Dividers and square root             2,097       ``part_divider``, ``part_isqrt``
+MAC with the squarers                6,955       ``part_mac``
+Tone queue                           4,916       ``part_tone_queue``
+Store with the valid flip-flops      1,182       ``part_store``
+Egress                               670         ``part_egress``
+SRAM wrappers                        641         ``svt_sram_*``
+Group control                        42          ``part_group``
+Port registers and pipeline          2,973       ``svt_part``
+Total                                37,021      three of them SRAM macros
+==================================== =========== ===========================
+
+At the top the calibration table takes 5,022 cells, the distributor 2,601,
+the four strip stages 4,860, the egress with its column and port skids
+3,654, the AXI registers 1,347 and their seven event counters 946.
+
 2 Tone distribution
 ===================
 

@@ -76,3 +76,8 @@ max = 13600
 [[goal]]
 figure = "bench_group_latency_cycles"
 max = 72
+
+# Outline at 53% partition utilization, frozen with the RTL: 627.70 x 321.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 201700

@@ -30,3 +30,10 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram_256x64 = 2.5
+
+# ---------------------------------------------------------------- goals
+
+# Outline at 53% utilization, frozen with the RTL: 146.88 x 130.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 19200
