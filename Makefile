@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-monitors check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -37,6 +37,7 @@ help:
 	@echo "make top                the top to GDS and views (flow/top.mk)"
 	@echo "make handoff            the hand-off views of both levels in build/handoff"
 	@echo "make signoff            every level from RTL, the sign-off runs and the own checks"
+	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
 
 # ---------------------------------------------------------------- content stamps
 
@@ -174,6 +175,9 @@ PL := $(B)/views/svt_part.lef
 check-fourstate:
 	tools/check_fourstate.sh
 
+check-monitors:
+	tools/check_monitors.sh
+
 check-floorplan:
 	python3 scripts/check_floorplan.py partition $(B)/5_scan_stitch.def
 
@@ -201,7 +205,7 @@ check-flat:
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures

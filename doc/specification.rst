@@ -438,6 +438,51 @@ leaves, so that the AXI branch meets its insertion delay: it is left out of
 the spread, its offset is reported on its own, and its one data path, the
 reset hold from the synchronizers, is timed with every other path.
 
+8.1 Branch gate closing
+-----------------------
+
+Traffic has stopped at the ``clk`` edge T0 of the last transfer on the
+decoder, precoder and AXI ports, provided that the last tone dealt to each
+partition was the last tone of its group (position 15) and that every group
+has been answered. The busy bit of STATUS then reads 0 from cycle T0 + 2 on.
+A flush counts as traffic until its write response is taken. Cycle T0 + N is
+the cycle that follows edge T0 + N, and a gate is closed when its enable
+register (the ICG enable) is low. The limits hold in functional mode, for
+traffic that stops at least 10 cycles after both reset pins have risen,
+because every gate is held open until the reset has passed the synchronizer
+and the reset pipe.
+
+The following table gives the cycle from which each gate must stay closed
+until the next request.
+
+===================  ===============  ==============================================  ======  ======================================================================
+Gate                 Branch           Enable term                                     Closed  Derivation
+===================  ===============  ==============================================  ======  ======================================================================
+``u_gate_part<p>``   ``u_part<p>``    tone, ``ti_valid``, flush, ``st_busy``,         T0 + 3  A flush response is taken two cycles after ``cfg_flush_next`` at the
+                                      ``vo_valid`` of partition p                             earliest, and ``st_busy`` holds two more cycles. A partition is idle
+                                                                                              five edges before its last vector reaches the precoder port.
+``u_gate_strip<c>``  ``u_strip<c>``   both partitions' terms, deal, credits, merge    T0 + 3  The partition terms end as above, and the merge register empties two
+                                      buffer                                                  edges before the precoder transfer.
+``u_gate_ingress``   ``u_ingress``    ``ready_next``, ``dec_ready``, port register,   T0 + 3  A tone dropped while disabled leaves the port register at T0 + 1 and
+                                      credits outstanding                                     ``dec_ready`` falls one edge later. Credits of dealt tones are back
+                                                                                              long before their vectors leave.
+``u_gate_egress``    ``u_egress``     column skids, port register, ``column_valid``,  T0 + 1  The last vector empties the port register at T0.
+                                      ``vo_valid``
+``u_gate_count``     event counters   core activity, event pulses                     T0 + 3  The event of the last transfer is registered one cycle after it, and
+                                                                                              the counter takes the edge after the pulse. A flush ends as above.
+``u_gate_cal``       ``u_cal_table``  ``cal_write``, AXI reset                        T0      ``cal_write`` lasts the AXI cycle after the write is accepted, and the
+                     (``axi_clk``)                                                            response is taken at least one AXI cycle later.
+===================  ===============  ==============================================  ======  ======================================================================
+
+Every gate opens again in time for the first edge of its branch that must
+capture new traffic. Each enable is registered on the free-running clock
+from terms that announce the traffic one cycle ahead: ``dec_valid`` for the
+distributor (``dec_ready`` rises one edge before the first tone is taken),
+the distributor's deal for the strip and the partitions, ``cfg_flush_next``
+for a flush, the event pulses for the counters and ``cal_write``, which is
+not registered, for the calibration table. The partition has no clock gate
+of its own, so a partition's whole tree stops with ``u_gate_part<p>``.
+
 9 Power and layers
 ==================
 

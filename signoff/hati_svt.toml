@@ -991,3 +991,9 @@ build   = "python3 tests/faults/damage_cells.py hold_flood build/hati_svt/13_eco
 command = "make check-cells-top"
 says    = "hold buffers take"
 needs   = ["build/hati_svt/13_eco_shift.def", "build/svt_part/views/svt_part.lef"]
+
+[[fault]]
+name    = "gates_stuck_open"
+build   = "python3 tests/faults/gates_stuck_open.py"
+command = "make check-monitors"
+says    = "cycles after traffic stopped"
