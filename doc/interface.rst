@@ -150,6 +150,34 @@ The counters are 32 bits wide, wrap, and count in the core clock domain. They
 are cleared by the core reset and read as zero while it is asserted. The
 busy bit is set while a tone, group or vector is held anywhere in the core.
 
+A read of STATUS or of a counter returns the value as it stands after the
+``clk`` edge of its AR handshake (the rising ``axi_clk_out`` edge at which
+``s_axi_arvalid`` and ``s_axi_arready`` are both high). The copy is taken on
+the next ``clk`` edge, at which ``axi_clk_out`` falls, and the data is
+presented with ``s_axi_rvalid`` one ``clk`` edge later.
+
+Each counter is updated on a fixed ``clk`` edge after its port event, given
+in the following table for a tone that reaches an idle ingress and an idle
+partition. A count updated on edge ``A`` is included in a read whose AR
+handshake is on edge ``A``, and one updated on edge ``A + 1`` is not.
+
+========= =================================================== =============
+Counter   Port event                                          Update edge
+========= =================================================== =============
+TONES     tone taken at ``dec_`` with the enable set          event + 3
+DROPPED   tone taken at ``dec_`` with the enable clear        event + 3
+GROUPS    last tone taken at ``dec_``                         event + 6
+DROPPED   tone left out, taken at ``dec_``                    event + 6
+CONFLICTS tone whose two slots name one station               event + 6
+ABORTS    tone that aborts the open group                     event + 6
+VECTORS   vector taken at ``pre_``                            event + 2
+========= =================================================== =============
+
+Under load a tone that waits in the ingress or in its partition's tone queue
+is counted later by the time it waits. FLOORS is counted when the refresh
+writes the floored entry, which follows the group's close by a number of
+cycles that depends on the refresh. Its update edge is not specified.
+
 A write to FLUSH clears every entry of the stations in its mask, in all 32
 local groups of every partition. CTRL, MU and the calibration table are
 sampled by the core as they are used, so a change takes effect at the next
@@ -186,14 +214,62 @@ Enable cleared while groups are open        Every open group whose refresh has n
                                             are discarded and counted as dropped.
 Egress under backpressure                   Vectors of one partition leave in the order of
                                             their groups, slot a before slot b. The order
-                                            between partitions is free. No vector is lost or
-                                            repeated.
+                                            between partitions follows section 5.1. No
+                                            vector is lost or repeated.
 MU written during a group                   The refresh uses the value read when it starts.
 =========================================== =================================================
 
 A group that straddles a resource-unit edge, so that its stations change
 inside the group, updates only the pair fixed by its first tone that names a
 valid station. This is a known limitation of the tracker.
+
+5.1 Egress merge
+----------------
+
+Column ``c`` (0 to 3) holds partition ``c`` on the north row and partition
+``c + 4`` on the south row. The partition of a vector follows from its group
+field as ``p = (g + g / 8) mod 8``. Each partition sends the vectors of one
+refresh, slot a then slot b, into a two-entry output buffer, and starts its
+next refresh only when that buffer is empty.
+
+The two partitions of a column share a two-entry merge buffer. While both
+entries are free, both partitions may enter a vector in the same cycle, and
+the north vector is then ahead of the south one. While one entry is free, a
+grant decides which partition enters. The grant turns to the other partition
+whenever the granted partition enters a vector while the other one has a
+vector waiting, and it goes to a partition that waits alone. With both
+entries taken the grant does not change. A partition that waits at the merge
+is therefore passed by at most one vector of its partner.
+
+The four columns reach the precoder port through a round robin. The column
+after the one last taken comes first, so a column with a vector ready is
+passed by at most one vector of each other column. From the merge on, the
+vectors of one column stay in merge order.
+
+The following bound holds for every pattern of ``pre_ready``. It is counted
+between the two vectors of one refresh, both of which are sent in
+consecutive cycles into the output buffer.
+
+=========================================== ===== ========================
+Vectors at ``pre_`` between slot a and b    Limit Derivation
+=========================================== ===== ========================
+from the partner partition of the column    2     see below
+in all                                      14    2 + 3 x (3 + 1)
+=========================================== ===== ========================
+
+The partner limit is reached when both partitions enter the empty merge
+buffer together with slot a on the north row. The partner's vector is then
+behind slot a, the grant turns south, and the partner enters once more
+before slot b. In every other case at most one partner vector falls between.
+For the total, slot b and the two partner vectors ahead of it each need a
+pick of the round robin. Each pick is preceded by at most one pick of each
+of the other three columns, and by one more pick where the column's input
+register is empty for one cycle while its next vector moves up from the
+merge buffer.
+
+The wait of a vector between its group's last tone at ``dec_`` and its
+partition's output buffer depends on the partition's tone queue and refresh,
+not on the merge, and is not bounded here.
 
 6 Resets
 ========

@@ -27,6 +27,11 @@ OP_MARK = 0x09
 # Core cycles charged to one AXI access in the model's time line
 AXI_CYCLES = 6
 
+# A tone's argument holds its gap in bits 13:0 and, in bits 15:14, the number
+# of vectors its refresh sends. The testbench takes the two vectors of one
+# refresh from it, so the merge between them can be checked.
+GAP_BITS = 14
+
 TONES_PER_SYMBOL = 3984
 TONES_PER_SEGMENT = 249
 IDLE_SETTLE = 150
@@ -90,9 +95,12 @@ class Case:
     # ------------------------------------------------------------------ events
 
     def tone(self, word, gap=3):
-        for vector in self.model.tone(word):
+        if not 1 <= gap < (1 << GAP_BITS):
+            raise ValueError(f"tone gap {gap} out of range")
+        vectors = self.model.tone(word)
+        for vector in vectors:
             self.expected.append((self.segment_number << 120) | vector)
-        self.emit(OP_TONE, gap, word)
+        self.emit(OP_TONE, gap | (len(vectors) << GAP_BITS), word)
         self.model.advance(gap)
 
     def write(self, address, data, strobes=0xF):
@@ -308,6 +316,7 @@ def case_workload():
     case.mark(4)
     case.segment()
     service_traffic(case, Traffic(case, Random(0x5E7_0011), channels), 0)
+    column_contest(case, Traffic(case, Random(0x5E7_0012), channels), Random(0x5E7_0013))
     return case
 
 
@@ -445,8 +454,33 @@ def case_random():
         for _ in range(rng.between(6, 12)):
             random_group(traffic, rng)
         case.settle()
+    column_contest(case, traffic, rng)
     case.ready(0)
     return case
+
+
+# Partitions 3 and 7 share the merge of column 3
+CONTEST_PARTITIONS = (3, 7, 7)
+CONTEST_ROUNDS = 8
+CONTEST_STALL = 99
+
+
+def column_contest(case, traffic, rng):
+    """Two partitions of one column keep vectors waiting at its merge.
+
+    The precoder takes a vector on about one cycle in a hundred, slower than
+    either partition refreshes, so the merge buffer stays full and both
+    partitions contend for its last entry. Partition 7 gets two groups for
+    each of partition 3, so that it keeps vectors waiting between the two
+    vectors of a refresh of partition 3.
+    """
+    case.ready(CONTEST_STALL, seed=0x3070)
+    for round_index in range(CONTEST_ROUNDS):
+        for order, partition in enumerate(CONTEST_PARTITIONS):
+            sta_a, sta_b = rng.pair()
+            local = 16 + (len(CONTEST_PARTITIONS) * round_index + order) % 16
+            traffic.group(svt.group_of(partition, local), sta_a, sta_b)
+    case.settle()
 
 
 # ============================================================================

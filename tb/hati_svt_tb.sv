@@ -25,6 +25,18 @@ module hati_svt_tb;
   localparam int BACKPRESSURE_PERIOD = 512;
   localparam int BACKPRESSURE_STALL  = 384;
 
+  // Merge of a column: between the two vectors of one refresh, at most two
+  // vectors of the partner partition and at most fourteen in all leave pre_.
+  localparam int MERGE_PARTNER_LIMIT = 2;
+  localparam int MERGE_TOTAL_LIMIT   = 14;
+
+  // Counter updates in clk edges after the port transfer, for a tone into an
+  // idle ingress and partition. A read returns the counts as they stand after
+  // the clk edge of its AR handshake.
+  localparam int TONES_UPDATE_EDGES  = 3;
+  localparam int GROUPS_UPDATE_EDGES = 6;
+  localparam int SNAPSHOT_LEAD_AXI   = 6;
+
   // Reset windows in clk edges after the first edge that sees a pin fall or
   // rise. Each domain is held through five synchronizer stages and two
   // more, checked with one cycle of margin at each end. The AXI domain
@@ -59,9 +71,13 @@ module hati_svt_tb;
   localparam logic [7:0] OP_READY     = 8'h08;
   localparam logic [7:0] OP_MARK      = 8'h09;
 
+  // tone argument: gap in bits 13:0, vectors of its refresh in bits 15:14
+  localparam int TONE_GAP_BITS      = 14;
+
   localparam logic [11:0] ADDR_CTRL    = 12'h000;
   localparam logic [11:0] ADDR_MU      = 12'h004;
   localparam logic [11:0] ADDR_TONES   = 12'h010;
+  localparam logic [11:0] ADDR_GROUPS  = 12'h014;
   localparam logic [11:0] ADDR_DROPPED = 12'h01c;
   localparam logic [31:0] MU_RESET     = 32'h0000_0040;
 
@@ -169,6 +185,7 @@ module hati_svt_tb;
   int           part_next  [0:PARTITIONS-1];
   int           segment;
   int           event_index;
+  bit           pair_second [0:EXPECT_DEPTH-1];
 
   // values just before the coming clk edge
   longint       smp_cycle;
@@ -219,6 +236,22 @@ module hati_svt_tb;
   int           axi_reads;
   int           resets;
   int           collisions;
+
+  // merge figures
+  longint       pre_transfers;
+  longint       part_transfers    [0:PARTITIONS-1];
+  int           pair_first        [0:PARTITIONS-1];
+  longint       pair_total_mark   [0:PARTITIONS-1];
+  longint       pair_partner_mark [0:PARTITIONS-1];
+  int           pairs_expected;
+  int           pairs_checked;
+  int           pairs_contended;
+  int           pair_worst_partner;
+  int           pair_worst_total;
+
+  // snapshot figures
+  int           snapshot_reads;
+  int           snapshot_edges_seen;
 
   // ==========================================================================
   // Reporting
@@ -431,6 +464,35 @@ module hati_svt_tb;
       end
   endtask
 
+  // The second vector of a refresh is checked against the first, provided
+  // both arrived in order with no core reset between them.
+  task automatic check_merge(input int p, input int line);
+    int partner;
+    int total;
+    int between;
+    partner = p ^ 4;
+    if (pair_second[line] && pair_first[p] == line - 1) begin
+      total   = int'(pre_transfers - pair_total_mark[p]);
+      between = int'(part_transfers[partner] - pair_partner_mark[p]);
+      pairs_checked++;
+      if (between > 0)
+        pairs_contended++;
+      if (between > pair_worst_partner)
+        pair_worst_partner = between;
+      if (total > pair_worst_total)
+        pair_worst_total = total;
+      if (between > MERGE_PARTNER_LIMIT)
+        fail($sformatf("merge: %0d vectors of partition %0d between the two vectors of a refresh of partition %0d (line %0d), limit %0d",
+                       between, partner, p, line + 1, MERGE_PARTNER_LIMIT));
+      if (total > MERGE_TOTAL_LIMIT)
+        fail($sformatf("merge: %0d vectors between the two vectors of a refresh of partition %0d (line %0d), limit %0d",
+                       total, p, line + 1, MERGE_TOTAL_LIMIT));
+    end
+    pair_first[p]        = line;
+    pair_total_mark[p]   = pre_transfers + 1;
+    pair_partner_mark[p] = part_transfers[partner];
+  endtask
+
   // Vectors of earlier segments that have not arrived stay acceptable, in
   // their partition's order, until one of the current segment overtakes them.
   task automatic take_vector(input logic [111:0] word, input longint edge_index);
@@ -459,6 +521,7 @@ module hati_svt_tb;
     if (found >= 0) begin
       part_next[p] = found + 1;
       vectors_checked++;
+      check_merge(p, part_list[p][found]);
     end else if (head < part_count[p] && expect_mem[part_list[p][head]][127:120] == segment) begin
       fail($sformatf("wrong vector, segment %0d partition %0d line %0d: expected %s, got %s",
                      segment, p, part_list[p][head] + 1,
@@ -467,6 +530,10 @@ module hati_svt_tb;
     end else begin
       fail($sformatf("unexpected vector, segment %0d partition %0d: %s", segment, p, vector_text(word)));
     end
+    if (found < 0)
+      pair_first[p] = -1;
+    pre_transfers++;
+    part_transfers[p]++;
 
     if (group_close_symbol[group] >= 0) begin
       if (edge_index - group_close_cycle[group] > max_group_latency)
@@ -485,6 +552,8 @@ module hati_svt_tb;
       at_drive();
       if (cycle >= core_fall && cycle <= core_rise + CORE_OPEN_AFTER + 1) begin
         held = 1'b0;
+        for (int p = 0; p < PARTITIONS; p++)
+          pair_first[p] = -1;
       end else if (held && (smp_pre_valid !== 1'b1 || smp_pre_data !== held_data)) begin
         fail($sformatf("pre_valid or pre_data changed before pre_ready: held %s, now valid %b %s",
                        vector_text(held_data), smp_pre_valid, vector_text(smp_pre_data)));
@@ -820,7 +889,7 @@ module hati_svt_tb;
       tone_present(stim_mem[event_index][167:0]);
       tone_transfer();
       transferred = cycle;
-      gap         = stim_mem[event_index][191:176];
+      gap         = stim_mem[event_index][176 +: TONE_GAP_BITS];
       $display("cycle %0d: first tone after core reset taken %0d cycles after rst_n rose",
                cycle, cycle - core_rise);
     end else begin
@@ -1189,6 +1258,68 @@ module hati_svt_tb;
     expect_register(ADDR_MU, new_value, "MU after collision");
   endtask
 
+  // ==========================================================================
+  // Own sequence: counter reads timed against a tone
+  // ==========================================================================
+
+  // A lone last tone, with no station, opens and closes its group at once.
+  // It is taken offset edges before the AR handshake of a read of the
+  // counter, which must hold the tone exactly when the offset reaches the
+  // counter's update edge.
+  task automatic snapshot_read(input logic [11:0] address, input int update_edges, input int offset,
+                               input logic [7:0] group);
+    logic [31:0]  base;
+    logic [31:0]  data;
+    logic [31:0]  expected;
+    logic [167:0] tone;
+    longint       accepted_at;
+    longint       start;
+    longint       handshake;
+    longint       distance;
+    axi_read(address, 1'b0, base, accepted_at);
+    repeat (20) at_drive();
+    tone          = '0;
+    tone[163:152] = {group, 4'hf};
+
+    at_axi_drive();
+    start = cycle;
+    fork
+      begin
+        repeat (SNAPSHOT_LEAD_AXI - 2) at_axi_drive();
+        axi_read(address, 1'b0, data, accepted_at);
+      end
+      begin
+        wait_until(start + 2 * SNAPSHOT_LEAD_AXI - offset - 2);
+        tone_present(tone);
+        tone_transfer();
+        handshake = cycle;
+      end
+    join
+
+    distance = accepted_at - handshake;
+    expected = base + ((distance >= update_edges) ? 1 : 0);
+    snapshot_reads++;
+    if (distance == update_edges - 1 || distance == update_edges)
+      snapshot_edges_seen++;
+    if (data !== expected)
+      fail($sformatf("snapshot: register %h read with its AR handshake %0d edges after a tone returned %h, expected %h",
+                     address, distance, data, expected));
+    $display("cycle %0d: register %h read %0d edges after a tone returned %h (before %h)",
+             cycle, address, distance, data, base);
+  endtask
+
+  task automatic run_snapshot_phase();
+    int reads;
+    axi_write(ADDR_CTRL, 32'h1, 4'hf);
+    reads = 0;
+    for (int offset = -2; offset <= 1; offset++) begin
+      snapshot_read(ADDR_TONES, TONES_UPDATE_EDGES, TONES_UPDATE_EDGES + offset, 8'(160 + reads));
+      reads++;
+      snapshot_read(ADDR_GROUPS, GROUPS_UPDATE_EDGES, GROUPS_UPDATE_EDGES + offset, 8'(160 + reads));
+      reads++;
+    end
+  endtask
+
   task automatic run_event(input logic [255:0] event_word);
     logic [7:0]   op;
     logic [15:0]  arg;
@@ -1204,7 +1335,7 @@ module hati_svt_tb;
       OP_TONE: begin
         tone_present(payload);
         tone_transfer();
-        tone_gap(cycle, arg);
+        tone_gap(cycle, arg[TONE_GAP_BITS-1:0]);
       end
       OP_AXI_WRITE: begin
         axi_write(payload[11:0], payload[63:32], payload[67:64]);
@@ -1247,8 +1378,11 @@ module hati_svt_tb;
   task automatic clear_case();
     for (int i = 0; i < STIM_DEPTH; i++)
       stim_mem[i] = {56'd0, 8'hff, 192'd0};
-    for (int i = 0; i < EXPECT_DEPTH; i++)
-      expect_mem[i] = '1;
+    for (int i = 0; i < EXPECT_DEPTH; i++) begin
+      expect_mem[i]  = '1;
+      pair_second[i] = 1'b0;
+    end
+    pairs_expected = 0;
     for (int q = 0; q < PARTITIONS; q++) begin
       part_count[q] = 0;
       part_next[q]  = 0;
@@ -1282,6 +1416,24 @@ module hati_svt_tb;
     end
     if (op_of(0) == 8'hff)
       fatal($sformatf("%s is missing or empty", stim_file));
+
+    // vectors of each refresh, in the order of the expect file
+    begin
+      int line;
+      int count;
+      line = 0;
+      for (int i = 0; i < STIM_DEPTH && op_of(i) != OP_END && op_of(i) != 8'hff; i++)
+        if (op_of(i) == OP_TONE) begin
+          count = stim_mem[i][191:176] >> TONE_GAP_BITS;
+          if (count == 2) begin
+            pair_second[line + 1] = 1'b1;
+            pairs_expected++;
+          end
+          line += count;
+        end
+      if (line != expect_count)
+        fatal($sformatf("%s names %0d vectors, %s holds %0d", stim_file, line, expect_file, expect_count));
+    end
     $display("case %s: %0d expected vectors", case_name, expect_count);
   endtask
 
@@ -1347,6 +1499,19 @@ module hati_svt_tb;
     axi_reads          = 0;
     resets             = 0;
     collisions         = 0;
+    pre_transfers      = 0;
+    pairs_checked      = 0;
+    pairs_contended    = 0;
+    pair_worst_partner = 0;
+    pair_worst_total   = 0;
+    snapshot_reads     = 0;
+    snapshot_edges_seen = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      part_transfers[p]    = 0;
+      pair_first[p]        = -1;
+      pair_total_mark[p]   = 0;
+      pair_partner_mark[p] = 0;
+    end
     for (int g = 0; g < GROUPS; g++) begin
       group_close_cycle[g]  = 0;
       group_close_symbol[g] = -1;
@@ -1414,7 +1579,23 @@ module hati_svt_tb;
         end
       end
     end
+    if (case_name == "axi") begin
+      run_snapshot_phase();
+      $display("snapshot: %0d timed reads, %0d at the update edge or one before", snapshot_reads,
+               snapshot_edges_seen);
+      if (snapshot_edges_seen < 4)
+        fail($sformatf("snapshot: %0d of 4 reads at the update edges of TONES and GROUPS", snapshot_edges_seen));
+    end
     repeat (END_DRAIN_CYCLES) at_drive();
+
+    // merge
+    $display("merge: %0d of %0d vector pairs checked, %0d with partner vectors between, worst %0d from the partner (limit %0d) and %0d in all (limit %0d)",
+             pairs_checked, pairs_expected, pairs_contended, pair_worst_partner, MERGE_PARTNER_LIMIT,
+             pair_worst_total, MERGE_TOTAL_LIMIT);
+    if (pairs_expected > 0 && pairs_checked == 0)
+      fail("merge: no pair of vectors checked");
+    if ((case_name == "random" || case_name == "backpressure") && pairs_contended == 0)
+      fail("merge: the partner partition never sent between the two vectors of a refresh");
     if (expect_count > 0 && expect_mem[expect_count-1][127:120] > segment)
       fail($sformatf("expected vectors of segment %0d lie beyond the last segment %0d of the stimulus",
                      expect_mem[expect_count-1][127:120], segment));
