@@ -218,6 +218,9 @@ pictures:
 	$(call PICTURE,$(B)/8_route.def,0.12,doc/svt_part_placed.png,)
 	$(call PICTURE,build/hati_svt/1_floorplan.def,0.5,doc/hati_svt_floorplan.png,$(PL))
 	$(call PICTURE,$(TOP_B)/13_eco_shift.def,0.5,doc/layout.png,$(PL))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_B)/13_eco_shift.def PICTURE_LEFS="$(PL)" \
+	    PICTURE_STRIP=doc/strip.png PICTURE_CLOCK=doc/clock_tree.png \
+	    openroad -gui -no_init -exit flow/picture_units.tcl > /dev/null
 
 # ---------------------------------------------------------------- sign-off
 
