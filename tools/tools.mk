@@ -35,3 +35,14 @@ TOOL_VERSIONS  = { gatesyn --version; laypnr --version; eqcheck --version; echo;
 
 tool-versions:
 	@$(TOOL_VERSIONS)
+
+# ---------------------------------------------------------------- mutant proofs
+
+# The refresh with mutant 8 against the frozen RTL, with the power bounded
+# below by delta on both sides
+MUTANT_PROOF_DIR ?= build/mutant8
+
+proof-mutant-8:
+	THREADS=$(THREADS) CPUS=$(CPUS) tools/prove_mutant.sh tests/cases/mutant_008.patch $(MUTANT_PROOF_DIR)/proof
+
+.PHONY: proof-mutant-8
