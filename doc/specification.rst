@@ -395,12 +395,36 @@ The partitions stand in two rows of four with plain channels of 10 um
 between them. The north row is placed R0 and the south row MX, so every
 partition's pins face the strip of top logic that runs east to west between
 the rows. The strip is 40 um tall. At 30 um, global routing overflowed along
-the partitions' pin edges. The distributor, its input register and the
-calibration table sit at the west end of the strip beside the decoder pins,
-the egress arbiter at the east end beside the precoder pins, and
-``svt_axi_regs``, ``svt_clock_reset`` and the root of the clock tree at the
-middle, fed from the south pins through the central channel. Each column's
-``svt_strip_stage`` sits at the column centre.
+the partitions' pin edges. The decoder pins are on the west edge, the precoder pins on
+the east edge, and the AXI, clock and reset pins on the south edge at the
+middle. The branch gates are placed by the floorplan at the column centres.
+The units of the strip are placed by timing-driven global placement within
+the strip, with no region of their own. In the top layout of runs 009 to 011
+the distributor's input register lies at the decoder pins and its deal logic
+beside the calibration table in the west half, each ``svt_strip_stage``
+spreads around its column, the egress lies between columns 2 and 3, and
+``svt_axi_regs``, ``svt_clock_reset`` and the root of the clock tree lie at
+the middle above the central channel. The following table gives the extent
+of each unit along the strip, as cell origins from the west edge of the die
+(627.70 um wide), from ``scripts/strip_units.py`` on the routed top.
+
+=================== ====== ====== ======
+Unit                10%    Median 90%
+=================== ====== ====== ======
+Distributor         29.9   229.6  293.3
+Calibration table   242.7  271.7  304.9
+Strip stage 0       38.6   188.0  311.7
+Strip stage 1       194.1  264.3  341.3
+Strip stage 2       349.9  417.4  433.0
+Strip stage 3       400.1  496.6  586.3
+Egress              322.6  425.9  498.1
+AXI registers       256.7  315.1  331.7
+Clock and reset     218.9  310.1  355.3
+=================== ====== ====== ======
+
+The strip picture (``doc/strip.png``) shows the units in colour, and the
+clock picture (``doc/clock_tree.png``) the H-tree on M6 and M7 with the
+eight partition branch gates.
 
 8 Clock distribution
 ====================
@@ -543,15 +567,19 @@ each partition. Its runs are listed in the following table.
 Run              Content
 ================ ================================================================
 workload         two back-to-back full symbols at one tone every 3 cycles, then
-                 an idle window; gives the symbol and group-latency figures
-random           random stations, groups and gaps with precoder backpressure
+                 an idle window; gives the symbol and group-latency figures;
+                 ends with partitions 3 and 7 competing at the merge while
+                 ``pre_ready`` is low 99% of the time
+random           random stations, groups and gaps with precoder backpressure,
+                 and the same competing phase at the end
 group_rules      every open-group rule of section 3.1, including a cut-off
                  group restarted with other stations and the enable cleared
 numerics         a receive chain at zero, a zero calibration coefficient, a
                  small MU, the floor, saturation and MU of zero
 flush            a flush in mid-group, then a restart from zero
 axi              every register, byte strobes, unmapped addresses and the
-                 calibration staging rule in traffic
+                 calibration staging rule in traffic; counter reads timed on
+                 the update edge and one edge before it
 reset_core       core reset alone in mid-traffic, a tone in the first cycle after
 reset_axi        AXI reset alone in mid-traffic, an access in the first cycle after
 reset_both       both resets at the minimum length, with each pin first and at
@@ -563,17 +591,28 @@ backpressure     the workload with long precoder stalls
 sweep            every entry of every partition after reset, queues backed up
 ================ ================================================================
 
-A few mutants of the sign-off's draws change nothing that this specification
-requires, and are listed here. A stored vector's three lowest bits are never
-read, because the next power step takes ``v >> 3``. The shift ``z`` of step 1
-of section 4.3 is never formed for ``q`` below 2^14, because the power
-accumulator starts each group at delta and only adds squares, so a change to
-``z`` for smaller values is never seen. A clock gate held open while the logic
-behind it is idle changes power only. So does a reset window of the top's gate
-enables that never closes, which keeps the strip, distributor, egress and
-counter gates open in every cycle. The egress merge may take either partition
-of a column first, and the core snapshot of the counters may be taken one
-cycle later, since both orders are free.
+Every run checks the merge bound of the interface specification (section
+5.1) between the two vectors of each refresh, and fails if its case holds
+such pairs and none was checked.
+
+The clock gates and the refresh's normalizer are also watched from inside.
+``make check-monitors`` binds monitors into the RTL and runs the workload,
+numerics and reset_phase cases. It checks the gate closing bounds of section
+8.1 in every quiet stretch, and that the power normalizer never sees an
+input below 2^14 where its shift is used. The testbench cannot do this,
+because it sees only the ports, and a gate held open changes power only.
+
+A few mutants of the sign-off's draws change nothing at the ports. A stored
+vector's three lowest bits are never read, because the next power step
+takes ``v >> 3``. The shift ``z`` of step 1 of section 4.3 is never formed
+for ``q`` below 2^14, because the power accumulator starts each group at
+delta and adds at most 16 squares of at most 2^23, as the distributor starts
+a new group on a tone that is not above the previous one. A change to ``z``
+for smaller values is therefore never seen. ``make proof-mutant-8`` proves
+such a mutant equal to the frozen refresh with the power inputs held at 2^14
+or more. Note that the partition alone accepts longer groups, and 32
+full-scale tones wrap its accumulator, so this bound holds only behind the
+distributor.
 
 13 RTL freeze
 =============
