@@ -199,8 +199,8 @@ Write address and write data                Both are accepted in one cycle, once
 Calibration write while groups are in       A group uses the complete old or the complete
 flight                                      new set of its segment, whichever the table held
                                             when its last tone passed the distributor.
-Flush against an open group                 A flushed station's slot writes nothing back and
-                                            sends no vector. Its entries stay invalid.
+Flush against an open group, or a closed    A flushed station's slot writes nothing back and
+group whose refresh has not written back    sends no vector. Its entries stay invalid.
 Flush after a group's write-back            The vector already written is still sent.
 Both slots of a tone name one station       Slot b is ignored for that tone and the tone is
                                             counted as a conflict.

@@ -109,6 +109,11 @@ class Case:
                   | ((strobes & 0xF) << 64))
         self.model.advance(AXI_CYCLES)
 
+    def write_behind(self, address, data):
+        """A write that the model has already taken, sent to the port now."""
+        self.emit(OP_AXI_WRITE, 0, (address & 0xFFF) | ((data & 0xFFFF_FFFF) << 32) | (0xF << 64))
+        self.model.advance(AXI_CYCLES)
+
     def read(self, address, mask=0xFFFF_FFFF):
         expected = self.model.axi_read(address) & mask
         self.emit(OP_AXI_READ, 0, (address & 0xFFF) | (expected << 32) | (mask << 96))
@@ -316,6 +321,7 @@ def case_workload():
     case.mark(4)
     case.segment()
     service_traffic(case, Traffic(case, Random(0x5E7_0011), channels), 0)
+    late_pair_and_flush(case, Traffic(case, Random(0x5E7_0014), channels), 0)
     column_contest(case, Traffic(case, Random(0x5E7_0012), channels), Random(0x5E7_0013))
     return case
 
@@ -389,6 +395,42 @@ def service_traffic(case, traffic, partition):
         for position in range(16):
             send_dense(local, position, sta_a, sta_b)
     case.settle()
+
+
+# Cycles from the transfer of a group's last tone to a flush write that
+# reaches the partition while its refresh runs, before the new vector forms.
+# Delays of 17 to 51 cycles do so in both the workload and the backpressure
+# run, so the middle of that range is taken.
+FLUSH_IN_REFRESH = 34
+
+
+def late_pair_and_flush(case, traffic, partition):
+    """A pair fixed after the first tones of its group, and a flush in a refresh."""
+    def send(local, position, sta_a, sta_b, gap=3):
+        traffic.send(16 * svt.group_of(partition, local) + position, sta_a, sta_b, gap)
+
+    # First tones without stations, so a later tone fixes the pair
+    for position in range(16):
+        if position < 4:
+            send(7, position, None, None)
+        else:
+            send(7, position, 2, 5)
+    case.wait_idle()
+
+    # Slot b flushed in its refresh. The model takes the flush before the
+    # last tone, which gives the same vectors and entries as a flush that
+    # lands between the start of the refresh and the new vector. Station 5
+    # has a valid entry from the group above, so that a write-back of the
+    # flushed slot would show in the age and channel of the next group.
+    for position in range(15):
+        send(7, position, 2, 5)
+    case.model.axi_write(svt.ADDR_FLUSH, 1 << 5)
+    send(7, 15, 2, 5, gap=FLUSH_IN_REFRESH)
+    case.write_behind(svt.ADDR_FLUSH, 1 << 5)
+    case.wait_idle()
+    for position in range(16):
+        send(7, position, 2, 5)
+    case.wait_idle()
 
 
 # ============================================================================
@@ -612,12 +654,47 @@ def case_numerics():
     traffic.group(122, 5, None, xa=(0, 1), y=[(2047, 2047)] * 4)
     case.settle()
 
+    # Errors across the negative bound
+    error_bound(case, traffic)
+
     # Zero step
     case.write(svt.ADDR_MU, 0x00)
     traffic.group(16, 1, 3, segment=1)
     traffic.group(123, 3, None)
     case.settle()
     return case
+
+
+ERROR_LOW = -(1 << 15) - 512
+
+
+def error_bound(case, traffic):
+    """Residuals of every antenna and part within 1024 above -2^15 - 512."""
+    group = 124
+    station = 4
+    case.write(svt.ADDR_MU, 0xFF)
+
+    # A strong channel, big H near 28,600 in every part
+    traffic.group(group, station, None, xa=(512, 0), y=[(1800, 1800)] * 4, spread=0)
+    case.wait(60)
+    entry = case.model.partitions[svt.partition_of(group)].entries[station][svt.local_of(group)]
+    big_h = [svt.cshift(h, 8) for h in entry.h]
+
+    # y is aimed from the prediction, so that ((y << 13) - P) >> 11 lands
+    # within four of the target. The targets step 64 apart and differ
+    # between the parts.
+    for position in range(16):
+        x = (2047 - position, 0)
+        y = []
+        for k in range(4):
+            prediction = svt.cmul(big_h[k], x)
+            parts = []
+            for index, value in enumerate(prediction):
+                target = ERROR_LOW + (64 * position + 16 * k + 8 * index) % 1024
+                parts.append((target + 3 + (value >> 11)) // 4)
+            y.append(tuple(parts))
+        traffic.send(16 * group + position, station, None, xa=x, y=y)
+    case.settle()
 
 
 def floor_by_shift(case, traffic):
