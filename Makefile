@@ -178,6 +178,20 @@ check-fourstate:
 check-monitors:
 	tools/check_monitors.sh
 
+# The power floor that the proof of mutant 8 assumes, from the distributor's
+# group bound through the tone queue to the accumulators
+FORMAL_B := $(CURDIR)/build/formal
+
+formal-mutant-8:
+	cd formal && sby -f -d $(FORMAL_B)/ingress_group_length ingress_group_length.sby
+	test -e $(FORMAL_B)/ingress_group_length/PASS
+	cd formal && sby -f -d $(FORMAL_B)/queue_order queue_order.sby
+	test -e $(FORMAL_B)/queue_order/PASS
+	cd formal && sby -f -d $(FORMAL_B)/part_power_read part_power_read.sby
+	test -e $(FORMAL_B)/part_power_read/PASS
+
+.PHONY: formal-mutant-8
+
 check-floorplan:
 	python3 scripts/check_floorplan.py partition $(B)/5_scan_stitch.def
 
