@@ -59,6 +59,41 @@ for mode in func shift; do
     done
 done
 
+# ---------------------------------------------------------------- placements
+
+# Worst setup and hold slack of the paths through each partition's pins,
+# one row a placement, from the FIGURE lines of the sessions above
+if [ "$level" = top ]; then
+    table=$work/placements.txt
+    cat "$work"/{func,shift}_{slow,fast}.log 2>/dev/null | awk '
+        BEGIN {
+            mode[1] = "func"; mode[2] = "shift"; kind[1] = "setup"; kind[2] = "hold"
+            corner[1] = "slow"; corner[2] = "fast"; tag[1] = "SS"; tag[2] = "FF"
+        }
+        $1 == "FIGURE" && match($2, /^flat_(setup|hold)_part[0-9]+_(func|shift)_(slow|fast)_ps$/) {
+            split($2, word, "_")
+            value[word[3] "," word[4] "," word[2] "," word[5]] = $3
+            parts[word[3]] = 1
+        }
+        END {
+            printf "%-9s", "placement"
+            for (m = 1; m <= 2; m++) for (c = 1; c <= 2; c++) for (k = 1; k <= 2; k++)
+                printf " %13s", mode[m] " " kind[k] " " tag[c]
+            printf "\n"
+            for (p = 0; ("part" p) in parts; p++) {
+                printf "%-9s", "u_part" p
+                for (m = 1; m <= 2; m++) for (c = 1; c <= 2; c++) for (k = 1; k <= 2; k++) {
+                    key = "part" p "," mode[m] "," kind[k] "," corner[c]
+                    printf " %13s", (key in value) ? value[key] : "-"
+                }
+                printf "\n"
+            }
+        }' > "$table"
+    echo "check_flat_timing: boundary slack by placement (ps), $table"
+    cat "$table"
+    [ "$(grep -c '^u_part' "$table")" -eq 8 ] || { echo "check_flat_timing: not eight placements in the table"; status=1; }
+fi
+
 # The partition alone has no taps, no top and no paths between levels.
 if [ "$level" != top ]; then
     echo "check_flat_timing: partition alone, so taps and paths between levels were not judged"
