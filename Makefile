@@ -136,6 +136,18 @@ $(B)/views/$(DESIGN)_exact.lef: $(B)/views/$(DESIGN).lef
 
 views-part: $(B)/views/$(DESIGN).lef
 
+# Stand-alone constraints of each mode for hand-off, one session a mode:
+# the port budgets as numbers from the clock arrival of the routed layout
+HANDOFF_SDC_SESSION = $(PINNED) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl
+INPUTS_handoff_sdc := $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_slow.spef flow/handoff_sdc.tcl \
+                      $(SDC_SHIFT) $(LAYOUT_COMMON)
+
+$(B)/views/$(DESIGN)_func.sdc: $(STAMPS)/handoff_sdc.sha
+	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) $(HANDOFF_SDC_SESSION) > $(B)/logs/handoff_sdc_$(mode).log 2>&1 \
+	    || { tail -20 $(B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+
+$(B)/views/$(DESIGN)_shift.sdc: $(B)/views/$(DESIGN)_func.sdc
+
 part: place-part equivalence-part route-part gds-part views-part
 
 signoff-part: part
@@ -264,11 +276,39 @@ HANDOFF_FILES = $(TOP_B)/$(TOP).gds $(B)/$(DESIGN).gds \
                 $(TOP_B)/views/$(TOP).v $(B)/views/$(DESIGN).v \
                 $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib $(TOP_B)/views/$(TOP)_$(corner).spef \
                     $(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
-                $(TOP_SDC_FUNC) $(TOP_SDC_SHIFT) $(SDC_FUNC) $(SDC_SHIFT)
+                $(HANDOFF_SDC) $(TOP_B)/reports/tap_arrival_slow.txt $(TOP_B)/reports/tap_arrival_fast.txt
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(B)/views/$(DESIGN)_$(mode).sdc)
 
-handoff: gds-part views-part gds-top views-top
+# The top's constraints for hand-off, as the partition's above
+TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v $(TOP_B)/views/$(TOP)_slow.spef \
+                          flow/handoff_sdc.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
+
+$(TOP_B)/views/$(TOP)_func.sdc: $(TOP_STAMPS)/handoff_sdc.sha
+	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) $(TOP_ENV) $(HANDOFF_SDC_SESSION) > $(TOP_B)/logs/handoff_sdc_$(mode).log 2>&1 \
+	    || { tail -20 $(TOP_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+
+$(TOP_B)/views/$(TOP)_shift.sdc: $(TOP_B)/views/$(TOP)_func.sdc
+$(TOP_B)/reports/tap_arrival_fast.txt: $(TOP_B)/reports/tap_arrival_slow.txt
+
+handoff: gds-part views-part gds-top views-top taps-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF): $(words $(HANDOFF_FILES)) files"
+
+# Each delivered SDC read by a fresh timer with the delivered netlist,
+# timing models and parasitics alone, against the signed slack at SS
+HANDOFF_CHECKS ?= build/checks/handoff_sdc
+
+check-handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; \
+	for level in $(DESIGN) $(TOP); do for mode in func shift; do \
+	    log=$(HANDOFF_CHECKS)/$${level}_$$mode.log; \
+	    HANDOFF=$(HANDOFF) CHECK_LEVEL=$$level CHECK_MODE=$$mode SIGNED_REPORT=build/signoff/$$level/report.json \
+	        $(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_check.tcl > $$log 2>&1; \
+	    grep -E "^($$level |fail:|Error)" $$log; \
+	    grep -q "^handoff_check $$level $$mode: PASS" $$log || { echo "check-handoff-sdc: $$level $$mode failed (log $$log)"; status=1; }; \
+	done; done; \
+	[ $$status -eq 0 ] && echo "check-handoff-sdc: PASS" || { echo "check-handoff-sdc: FAIL"; exit 1; }
