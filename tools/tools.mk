@@ -38,11 +38,20 @@ tool-versions:
 
 # ---------------------------------------------------------------- mutant proofs
 
+# $(PROVE_MUTANT) UNIT CLAIM PATCH WORK_DIR
+PROVE_MUTANT   = THREADS=$(THREADS) CPUS=$(CPUS) tools/prove_mutant.sh
+
 # The refresh with mutant 8 against the frozen RTL, with the power bounded
 # below by delta on both sides
 MUTANT_PROOF_DIR ?= build/mutant8
 
 proof-mutant-8:
-	THREADS=$(THREADS) CPUS=$(CPUS) tools/prove_mutant.sh tests/cases/mutant_008.patch $(MUTANT_PROOF_DIR)/proof
+	$(PROVE_MUTANT) part_refresh_bounded reset tests/cases/mutant_008.patch $(MUTANT_PROOF_DIR)/proof
 
-.PHONY: proof-mutant-8
+# The accumulator unit with the partition's mutant 16, from a reset of rst_n
+PART_MUTANT_PROOF_DIR ?= build/mutant_proofs
+
+proof-mutant-part-16:
+	$(PROVE_MUTANT) part_mac reset tests/cases/mutant_part_016.patch $(PART_MUTANT_PROOF_DIR)/part_016
+
+.PHONY: proof-mutant-8 proof-mutant-part-16
