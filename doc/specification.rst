@@ -179,7 +179,9 @@ has no stored ``v``.
 A flush clears the valid bits of every entry of the stations in its mask. When
 it hits a station of the open group, that slot is marked. A marked slot writes
 nothing back and sends no vector, so a flushed entry never becomes valid again
-from old data.
+from old data. A flush that reaches a partition in the cycle its open group's
+pair is fixed is taken after the pair decision, so it marks the slots of the
+flushed stations as a later flush does.
 
 3.2 Output
 ----------

@@ -662,6 +662,12 @@ def case_numerics():
     traffic.group(16, 1, 3, segment=1)
     traffic.group(123, 3, None)
     case.settle()
+
+    # Small projections, every arm of the step's leading-one search, and
+    # last tones that meet in a tone queue
+    small_projection(case, traffic)
+    step_arms(case, traffic)
+    queued_last_tones(case, traffic)
     return case
 
 
@@ -721,6 +727,74 @@ def floor_by_shift(case, traffic):
     case.settle()
 
 
+def small_projection(case, traffic):
+    """Projections below 2^17, where Ls is above 12, with and without floor."""
+    segment = 10
+    group = svt.group_of(2, 18)
+    x = (1800, 0)
+    case.write(svt.ADDR_MU, 0xFF)
+
+    # Antenna 0 about 1/1500 of antenna 1, as for the floor by shift
+    def strong_group(cal):
+        write_cal(case, segment, cal)
+        for position in range(16):
+            y = [(1 if position % 8 < 5 else 0, 0), (900, 0), (0, 0), (0, 0)]
+            traffic.send(16 * group + position, 2, None, segment=segment, xa=x, y=y)
+        case.wait_idle()
+
+    strong_group([(1024, 0)] * 4)
+    strong_group([(1024, 0)] * 4)
+
+    # Antenna 1 removed and antenna 0 at several gains. The projection stays
+    # near 2^14 (Ls 15) while the gain moves Lh, so that Lh + Ls lands on
+    # both sides of 40. Each group at unit gain starts from the small stored
+    # vector, which keeps s below 2^16 there too.
+    for gain in (1, 8, 64, 512, 1024):
+        strong_group([(gain, 0), (0, 0), (0, 0), (0, 0)])
+        strong_group([(1024, 0)] * 4)
+    case.settle()
+
+
+# Step values with their leading one in every bit, and 0x03 as a second value below 4
+STEP_ARMS = (0x01, 0x03, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40, 0x80)
+
+
+def step_arms(case, traffic):
+    """One refresh at each step value, each turning the channel anew."""
+    group = svt.group_of(7, 19)
+    station = 3
+    x = (64, 0)
+    targets = [[(2047, 0), (0, 0), (0, 0), (0, 0)],
+               [(0, 0), (0, 2047), (0, 0), (0, 0)],
+               [(0, 0), (0, 0), (-2047, 0), (0, 0)],
+               [(0, 0), (0, 0), (0, 0), (1400, -1400)]]
+    for index, mu in enumerate(STEP_ARMS):
+        case.write(svt.ADDR_MU, mu)
+        traffic.group(group, station, None, xa=x, y=targets[index % 4], spread=0)
+        case.wait_idle()
+    case.settle()
+
+
+def queued_last_tones(case, traffic):
+    """Last tones that reach a tone queue while an earlier one waits in it.
+
+    A full group at the fastest rate leaves several tones queued behind its
+    last tone. A lone last tone sent straight after it, with another
+    segment, goes either to the column's other partition or to the same
+    partition, where the distributor must hold it back.
+    """
+    segments = (11, 12)
+    write_cal(case, segments[0], [(1024, 0), (0, 1024), (-1024, 0), (0, -1024)])
+    write_cal(case, segments[1], [(0, -1024), (1024, 0), (0, 1024), (-724, 724)])
+    case.write(svt.ADDR_MU, 0x80)
+    for partition in range(svt.NUM_PARTITIONS):
+        for partner in ((partition + 4) % 8, partition):
+            traffic.group(svt.group_of(partition, 20), 1, 5, segment=segments[0])
+            traffic.send(16 * svt.group_of(partner, 21) + 15, 2, 6, segment=segments[1])
+            case.wait_idle()
+    case.settle()
+
+
 # ============================================================================
 # flush
 # ============================================================================
@@ -773,7 +847,69 @@ def case_flush():
     traffic.group(27, 6, 7)
     traffic.group(25, 3, 1)
     case.settle()
+
+    # Flush inside a refresh of partition 3
+    late_pair_and_flush(case, traffic, 3)
+    case.settle()
+
+    # Flush in the cycle a pair is fixed, and one cycle earlier
+    flush_at_pair(case, traffic)
     return case
+
+
+# Flushes timed against the fixing of a pair in partition 0, found on the
+# bench's own timing: a wait before the stationless tones, which sets the
+# phase of the AXI clock, and the gap from the tone that fixes the pair to
+# the flush write. The first lands in the cycle the pair is fixed, the
+# second one cycle earlier, so a shift of one cycle fails one of the two.
+FLUSH_AT_PAIR = (2, 3)
+FLUSH_BEFORE_PAIR = (1, 2)
+PAIR_POSITION = 6
+
+
+def flush_at_pair(case, traffic):
+    """A flush of both stations timed against the fixing of the pair.
+
+    A flush in the cycle the pair is fixed marks both slots, so neither
+    writes back or sends a vector. One cycle earlier both slots read
+    invalid entries and refresh from zero.
+    """
+    local = 8
+    group = svt.group_of(0, local)
+    mask = (1 << 2) | (1 << 5)
+    model = case.model
+
+    def send(position, sta_a, sta_b, gap=3):
+        traffic.send(16 * group + position, sta_a, sta_b, gap)
+
+    for timing in (FLUSH_AT_PAIR, FLUSH_BEFORE_PAIR):
+        phase, gap = timing
+        traffic.group(group, 2, 5)
+        case.wait_idle()
+
+        # The model checks that a flush is clear of a pair decision, which
+        # these two are not on purpose, so its group times are moved back
+        # for the write.
+        case.wait(phase)
+        for position in range(PAIR_POSITION):
+            send(position, None, None, gap=1)
+        open_group = model.partitions[0].group
+        open_group.opened -= svt.SETTLE_PAIR
+        if timing == FLUSH_BEFORE_PAIR:
+            model.axi_write(svt.ADDR_FLUSH, mask)
+            send(PAIR_POSITION, 2, 5, gap=gap)
+        else:
+            send(PAIR_POSITION, 2, 5, gap=gap)
+            open_group.fixed_at -= svt.SETTLE_PAIR
+            model.axi_write(svt.ADDR_FLUSH, mask)
+        case.write_behind(svt.ADDR_FLUSH, mask)
+        for position in range(PAIR_POSITION + 1, 16):
+            send(position, 2, 5)
+        case.wait_idle()
+
+        # The next group shows whether the entries were written back
+        traffic.group(group, 2, 5)
+        case.settle()
 
 
 # ============================================================================

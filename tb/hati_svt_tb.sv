@@ -52,6 +52,10 @@ module hati_svt_tb;
   localparam int AXI_PROBE_FROM     = 11;
   localparam int AXI_SAMPLE_CYCLES  = 2;
 
+  // Sampled cycles from a pin seen low to the last cycle its fifth stage can
+  // still hold the divider, with one cycle of margin
+  localparam int DIVIDER_HOLD_REACH = 7;
+
   localparam int RUN_LIMIT_CYCLES   = 400000;
   localparam int READY_LIMIT_CYCLES = 5000;
   localparam int IDLE_LIMIT_CYCLES  = 5000;
@@ -335,9 +339,13 @@ module hati_svt_tb;
     logic   last_axi_clk;
     longint quiet_since;
     longint scan_since;
+    longint core_low_at;
+    longint axi_low_at;
     last_axi_clk = 1'b0;
     quiet_since  = 0;
     scan_since   = -10;
+    core_low_at  = 0;
+    axi_low_at   = 0;
     @(posedge clk);
     forever begin
       @(negedge clk);
@@ -381,8 +389,14 @@ module hati_svt_tb;
         fail($sformatf("scan_out is %h outside scan mode", scan_out));
 
       // divided clock: toggles every cycle unless both resets stop it low
-      // and follows clk itself in scan mode
-      if (rst_n !== 1'b1 || axi_rst_n !== 1'b1)
+      // and follows clk itself in scan mode. The stop is excused only while
+      // both pins were low within the synchronizer's reach, so a reset of
+      // one domain alone must leave the clock running.
+      if (rst_n !== 1'b1)
+        core_low_at = cycle;
+      if (axi_rst_n !== 1'b1)
+        axi_low_at = cycle;
+      if (cycle - core_low_at <= DIVIDER_HOLD_REACH && cycle - axi_low_at <= DIVIDER_HOLD_REACH)
         quiet_since = cycle;
       if (scan_mode !== 1'b0) begin
         scan_since  = cycle;
@@ -395,7 +409,7 @@ module hati_svt_tb;
         else if (axi_clk_out === 1'b1 && last_axi_clk === 1'b1)
           fail("axi_clk_out high for two clk cycles");
         else if (cycle - quiet_since > 8 && axi_clk_out === last_axi_clk)
-          fail("axi_clk_out stopped outside a reset");
+          fail("axi_clk_out stopped outside a reset of both domains");
       end
       if (axi_clk_out === 1'b1 && last_axi_clk === 1'b0
           && cycle >= axi_fall + AXI_IN_RESET_FROM && cycle <= axi_rise + AXI_IN_RESET_UNTIL)
