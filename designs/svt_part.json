@@ -53,7 +53,18 @@
     "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=group_rules",
+      "+test=numerics",
+      "+test=flush",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_phase",
+      "+test=backpressure",
+      "+test=sweep"
     ],
     "instance": "dut.u_part0"
   },
