@@ -872,44 +872,46 @@ def flush_at_pair(case, traffic):
 
     A flush in the cycle the pair is fixed marks both slots, so neither
     writes back or sends a vector. One cycle earlier both slots read
-    invalid entries and refresh from zero.
+    invalid entries and refresh from zero. The second pair puts a station
+    of 4 or more into slot a.
     """
     local = 8
     group = svt.group_of(0, local)
-    mask = (1 << 2) | (1 << 5)
     model = case.model
 
     def send(position, sta_a, sta_b, gap=3):
         traffic.send(16 * group + position, sta_a, sta_b, gap)
 
-    for timing in (FLUSH_AT_PAIR, FLUSH_BEFORE_PAIR):
-        phase, gap = timing
-        traffic.group(group, 2, 5)
-        case.wait_idle()
+    for sta_a, sta_b in ((2, 5), (6, 1)):
+        mask = (1 << sta_a) | (1 << sta_b)
+        for timing in (FLUSH_AT_PAIR, FLUSH_BEFORE_PAIR):
+            phase, gap = timing
+            traffic.group(group, sta_a, sta_b)
+            case.wait_idle()
 
-        # The model checks that a flush is clear of a pair decision, which
-        # these two are not on purpose, so its group times are moved back
-        # for the write.
-        case.wait(phase)
-        for position in range(PAIR_POSITION):
-            send(position, None, None, gap=1)
-        open_group = model.partitions[0].group
-        open_group.opened -= svt.SETTLE_PAIR
-        if timing == FLUSH_BEFORE_PAIR:
-            model.axi_write(svt.ADDR_FLUSH, mask)
-            send(PAIR_POSITION, 2, 5, gap=gap)
-        else:
-            send(PAIR_POSITION, 2, 5, gap=gap)
-            open_group.fixed_at -= svt.SETTLE_PAIR
-            model.axi_write(svt.ADDR_FLUSH, mask)
-        case.write_behind(svt.ADDR_FLUSH, mask)
-        for position in range(PAIR_POSITION + 1, 16):
-            send(position, 2, 5)
-        case.wait_idle()
+            # The model checks that a flush is clear of a pair decision,
+            # which these two are not on purpose, so its group times are
+            # moved back for the write.
+            case.wait(phase)
+            for position in range(PAIR_POSITION):
+                send(position, None, None, gap=1)
+            open_group = model.partitions[0].group
+            open_group.opened -= svt.SETTLE_PAIR
+            if timing == FLUSH_BEFORE_PAIR:
+                model.axi_write(svt.ADDR_FLUSH, mask)
+                send(PAIR_POSITION, sta_a, sta_b, gap=gap)
+            else:
+                send(PAIR_POSITION, sta_a, sta_b, gap=gap)
+                open_group.fixed_at -= svt.SETTLE_PAIR
+                model.axi_write(svt.ADDR_FLUSH, mask)
+            case.write_behind(svt.ADDR_FLUSH, mask)
+            for position in range(PAIR_POSITION + 1, 16):
+                send(position, sta_a, sta_b)
+            case.wait_idle()
 
-        # The next group shows whether the entries were written back
-        traffic.group(group, 2, 5)
-        case.settle()
+            # The next group shows whether the entries were written back
+            traffic.group(group, sta_a, sta_b)
+            case.settle()
 
 
 # ============================================================================
