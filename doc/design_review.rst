@@ -82,7 +82,51 @@ S6   A calibration update during traffic lets one group use high     Staging reg
      beam.
 ==== ====================================================== ======== ================================================= ================================================
 
-3 Checked and sound
+3 Closure reading
+=================
+
+A reading of the signed-off work against the requirements, after run 011,
+found the faults in the following table. None changed the RTL or the
+layout.
+
+==== ====================================================== ======== ================================================= ================================================
+Item Failing case                                           Severity Fix                                               Covered by
+==== ====================================================== ======== ================================================= ================================================
+C1   The outline of the RTL freeze stood in no limit, so a  medium   Die area of both levels held as a goal of the      ``goals`` check of runs 012 and 013
+     later layout could grow the die unseen.                         limits (19,200 and 201,700 um2).
+C2   Two own pending rows called the limits' cell counts a  low      Rows removed. The specification gives estimate    size section of the specification, run 012
+     misstatement, although every count is an estimate.              against synthesis and the partition's cells by
+                                                                     unit.
+C3   The top's gate enables held open for ever after reset  high     Closing cycle of each of the 16 branch gates      ``make check-monitors``, its fault row, and
+     (mutants 17 and 105) pass every run, because no port            specified, and checked by monitors bound into     mutants 17 and 105 applied by hand (run 015)
+     sees a gate. The idle-power figure is then unguarded.           the RTL in three testbench runs.
+C4   A change to the power normalizer's arm for inputs of   low      Normalizer input asserted at 2^14 or more where   ``make check-monitors``, ``make proof-mutant-8``,
+     1 to 3 (mutant 8) passes every run. The partition               used. Equivalence proved on the refresh for       ``make formal-mutant-8`` (run 015)
+     alone accepts longer groups, and 32 full-scale tones            power at delta or more, and that floor proved
+     wrap its accumulator to 2.                                      from the distributor's 16-tone group bound.
+C5   The cycle of the counter snapshot was left free, so a  medium   Snapshot on the clk edge of the AR handshake and  ``axi`` run, timed counter reads (run 015)
+     snapshot one cycle late (mutant 102) passes.                    the update edge of each counter specified.
+C6   The egress merge order was left free, so a grant that  high     Merge rule and round robin specified, with a      merge check in every run, competing phase of
+     starves the south partition of a column (mutant 107)            bound of 2 partner and 14 vectors in all between  ``workload``, ``random`` and ``backpressure``
+     passes, and the precoder has no bound on the wait.              the two vectors of one refresh.                   (run 015)
+C7   A pair fixed after tones without stations and a flush  medium   Both cases added to the workload case. The        ``workload`` run, partition mutants 96 and 98
+     during a refresh were never run, so a vector-valid or           partition's draw now runs all twelve runs, not    (run 015)
+     pair-fixed register stuck high passes the partition's           the workload alone. A flush before the write-
+     draw.                                                           back acts as against an open group.
+C8   The specification placed the distributor and the       low      Floorplan section rewritten from the layout, with ``doc/strip.png``, ``doc/clock_tree.png``,
+     egress at the ends of the strip, which the routed top           each unit's extent along the strip.               ``scripts/strip_units.py``
+     does not show. No picture showed the strip or tree.
+C9   The README gave 10 um as the channel limit. The        low      Specification's 12 um and the planned 10 um as    README table
+     requirements allow 12 um.                                       separate rows.
+C10  The top's DRC judged 416 of 2,079 windows in one draw. medium   Two more draws on the merged GDS.                 runs 013 and 014
+C11  A second mutant draw caught 25 of 30, under the bar of high     Tests for its survivors, and a flush and a pair   ``--seed 2`` mutant checks of both levels
+     26.                                                             decision of one cycle ordered.                    (run 015)
+C12  The hand-off constraints sourced the sign-off's helper high     Stand-alone SDC with the budgets as numbers. The  ``make check-handoff-sdc``, which still fails
+     and named the build machine.                                    delivered SPEF still differs from the sign-off's  (pending row ``handoff_sdc``)
+                                                                     extraction.
+==== ====================================================== ======== ================================================= ================================================
+
+4 Checked and sound
 ===================
 
 The readings found these parts of the plan sound: the word widths (168-bit
