@@ -137,14 +137,16 @@ $(B)/views/$(DESIGN)_exact.lef: $(B)/views/$(DESIGN).lef
 views-part: $(B)/views/$(DESIGN).lef
 
 # Stand-alone constraints of each mode for hand-off, one session a mode:
-# the port budgets as numbers from the clock arrival of the routed layout
+# the port budgets as numbers from the clock arrival of the signed layout,
+# timed on the parasitics that the sign-off run extracted
+SIGNED ?= build/signoff
 HANDOFF_SDC_SESSION = $(PINNED) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl
-INPUTS_handoff_sdc := $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(B)/views/$(DESIGN)_slow.spef flow/handoff_sdc.tcl \
-                      $(SDC_SHIFT) $(LAYOUT_COMMON)
+INPUTS_handoff_sdc := $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(SIGNED)/$(DESIGN)/parasitics/SS.spef flow/handoff_sdc.tcl \
+                      flow/gate_arcs.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
 $(B)/views/$(DESIGN)_func.sdc: $(STAMPS)/handoff_sdc.sha
-	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) $(HANDOFF_SDC_SESSION) > $(B)/logs/handoff_sdc_$(mode).log 2>&1 \
-	    || { tail -20 $(B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(DESIGN)/parasitics/SS.spef \
+	    $(HANDOFF_SDC_SESSION) > $(B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(B)/logs/handoff_sdc_$(mode).log; exit 1; };)
 
 $(B)/views/$(DESIGN)_shift.sdc: $(B)/views/$(DESIGN)_func.sdc
 
@@ -250,52 +252,75 @@ pictures:
 
 # ---------------------------------------------------------------- sign-off
 
-# Every level from its RTL to GDS and views, each level's sign-off run and
-# the project's own checks. A failing item stops nothing after it, so the
-# whole list of misses is seen in one pass; the target fails at the end if
-# any of them failed.
+# Every level from its RTL to GDS and views, each level's sign-off run,
+# the project's own checks and the hand-off set, whose parasitics are the
+# sign-off runs' own. A failing item stops nothing after it, so the whole
+# list of misses is seen in one pass; the target fails at the end if any
+# of them failed. SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) part
 	status=0; \
-	signoff run signoff/svt_part.toml -j 8 || status=1; \
-	$(MAKE) top handoff || status=1; \
-	signoff run signoff/hati_svt.toml -j 8 || status=1; \
+	signoff run signoff/svt_part.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) top || status=1; \
+	signoff run signoff/hati_svt.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) check-handoff-sdc || status=1; \
 	[ $$status -eq 0 ] || { echo "make signoff: some levels or checks failed"; exit 1; }
 
 # ---------------------------------------------------------------- hand-off
 
-# The views that chip integration takes, gathered from both levels: the
-# merged GDS of the top and each level's abstract, timing models by
-# corner, netlist, parasitics by corner and constraints by mode, with a
-# list of checksums. The top's netlist instantiates svt_part eight times,
-# and each instance takes the partition's netlist and parasitics.
+# What chip integration takes, one folder a level, each with the commit
+# that built it and a list of checksums. The top's netlist instantiates
+# svt_part eight times, and each instance takes the partition's netlist
+# and parasitics. The partition's folder also holds the copy of its
+# abstract that the top is laid out with.
 HANDOFF := build/handoff
-HANDOFF_FILES = $(TOP_B)/$(TOP).gds $(B)/$(DESIGN).gds \
-                $(TOP_B)/views/$(TOP).lef $(B)/views/$(DESIGN).lef \
-                $(TOP_B)/views/$(TOP).v $(B)/views/$(DESIGN).v \
-                $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib $(TOP_B)/views/$(TOP)_$(corner).spef \
-                    $(B)/views/$(DESIGN)_$(corner).lib $(B)/views/$(DESIGN)_$(corner).spef) \
-                $(HANDOFF_SDC) $(TOP_B)/reports/tap_arrival_slow.txt $(TOP_B)/reports/tap_arrival_fast.txt
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+
+PART_HANDOFF = $(B)/$(DESIGN).gds $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v \
+               $(foreach corner,slow typical fast,$(B)/views/$(DESIGN)_$(corner).lib) \
+               $(B)/views/$(DESIGN)_func.sdc $(B)/views/$(DESIGN)_shift.sdc
+TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v \
+               $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib) \
+               $(TOP_B)/views/$(TOP)_func.sdc $(TOP_B)/views/$(TOP)_shift.sdc \
+               $(TOP_B)/reports/tap_arrival_slow.txt $(TOP_B)/reports/tap_arrival_fast.txt \
+               build/checks/flat_top/placements.txt doc/integration.rst
+
 HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(B)/views/$(DESIGN)_$(mode).sdc)
 
 # The top's constraints for hand-off, as the partition's above
-TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v $(TOP_B)/views/$(TOP)_slow.spef \
-                          flow/handoff_sdc.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
+TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v $(SIGNED)/$(TOP)/parasitics/SS.spef \
+                          flow/handoff_sdc.tcl flow/gate_arcs.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
 
 $(TOP_B)/views/$(TOP)_func.sdc: $(TOP_STAMPS)/handoff_sdc.sha
-	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) $(TOP_ENV) $(HANDOFF_SDC_SESSION) > $(TOP_B)/logs/handoff_sdc_$(mode).log 2>&1 \
-	    || { tail -20 $(TOP_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(TOP)/parasitics/SS.spef $(TOP_ENV) \
+	    $(HANDOFF_SDC_SESSION) > $(TOP_B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(TOP_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
 
 $(TOP_B)/views/$(TOP)_shift.sdc: $(TOP_B)/views/$(TOP)_func.sdc
 $(TOP_B)/reports/tap_arrival_fast.txt: $(TOP_B)/reports/tap_arrival_slow.txt
 
+# gather LEVEL FILES: copies the files and the sign-off run's parasitics
+# of each corner, and writes the commit and the checksums
+define gather
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2) $(HANDOFF)/$(1)/
+	for pair in $(HANDOFF_CORNERS); do \
+	    cp $(SIGNED)/$(1)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$${pair%:*}.spef || exit 1; \
+	done
+	{ git rev-parse HEAD; git status --porcelain --untracked-files=no | sed 's/^/modified: /'; } > $(HANDOFF)/$(1)/COMMIT
+	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+endef
+
 handoff: gds-part views-part gds-top views-top taps-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF): $(words $(HANDOFF_FILES)) files"
+	$(call gather,$(DESIGN),$(PART_HANDOFF))
+	cp $(TOP_B)/svt_part.lef $(HANDOFF)/$(DESIGN)/$(DESIGN)_top.lef
+	cd $(HANDOFF)/$(DESIGN) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	$(call gather,$(TOP),$(TOP_HANDOFF))
+	@echo "hand-off set in $(HANDOFF): $$(ls $(HANDOFF)/$(DESIGN) | wc -l) and $$(ls $(HANDOFF)/$(TOP) | wc -l) files"
 
 # Each delivered SDC read by a fresh timer with the delivered netlist,
 # timing models and parasitics alone, against the signed slack at SS
@@ -306,7 +331,8 @@ check-handoff-sdc:
 	@status=0; \
 	for level in $(DESIGN) $(TOP); do for mode in func shift; do \
 	    log=$(HANDOFF_CHECKS)/$${level}_$$mode.log; \
-	    HANDOFF=$(HANDOFF) CHECK_LEVEL=$$level CHECK_MODE=$$mode SIGNED_REPORT=build/signoff/$$level/report.json \
+	    HANDOFF=$(HANDOFF) CHECK_LEVEL=$$level CHECK_MODE=$$mode SIGNED_REPORT=$(SIGNED)/$$level/report.json \
+	        CHECK_WORK=$(HANDOFF_CHECKS)/liberty \
 	        $(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_check.tcl > $$log 2>&1; \
 	    grep -E "^($$level |fail:|Error)" $$log; \
 	    grep -q "^handoff_check $$level $$mode: PASS" $$log || { echo "check-handoff-sdc: $$level $$mode failed (log $$log)"; status=1; }; \

@@ -126,7 +126,34 @@ C12  The hand-off constraints sourced the sign-off's helper high     Stand-alone
                                                                      extraction.
 ==== ====================================================== ======== ================================================= ================================================
 
-4 Checked and sound
+4 Hand-off reading
+==================
+
+A reading of the hand-off set against what chip integration receives, after
+run 015, found the faults in the following table. None changed the RTL or
+the layout.
+
+==== ====================================================== ======== ================================================= ================================================
+Item Failing case                                           Severity Fix                                               Covered by
+==== ====================================================== ======== ================================================= ================================================
+H1   The delivered SPEF came from the views stage, whose    high     The hand-off set takes the SPEF of each corner    ``make check-handoff-sdc`` (run 016), which
+     extraction differs from the sign-off's. With it the             from the sign-off run of its level, and the       fails with the views stage's SPEF
+     partition's functional setup at SS reads 16.9 ps                hand-off constraints are timed on it.
+     where 30.7 ps was signed.
+H2   With the kit's clock gate arcs, a fresh timing         medium   The hand-off constraints and their check read     ``make check-handoff-sdc`` (run 016), shift
+     session passes no clock edge through a gate whose               the sequential libraries from copies without the  hold of the top 32.7 ps as signed, 41.3 ps
+     ``SE`` is held high, so in shift mode the registers             condition on the delay arcs, and the integration  with the kit's copies
+     behind the gates are untimed and the mean arrival of            notes say so. The flat timing check reads the
+     the top's shift constraints was taken without them.             same copies, with unchanged figures.
+H3   The layout's own timing reads the kit's clock gate     low      None in this release. The sign-off times those    sign-off of the top, shift hold 32.7 ps at SS
+     arcs, so its shift-mode hold repair never saw the               registers and passes; the flow could read the
+     registers behind a gate.                                        same copies in the next release.
+H4   The hand-off set lacked the partition abstract that    low      Both abstracts are delivered, with the reason     ``make handoff``, integration notes, section 1
+     the top is laid out with, the commit that built it              for the top's copy, and each level's folder
+     and the flat boundary figures.                                  holds its commit, checksums and the flat table.
+==== ====================================================== ======== ================================================= ================================================
+
+5 Checked and sound
 ===================
 
 The readings found these parts of the plan sound: the word widths (168-bit

@@ -538,23 +538,70 @@ Scan outputs are held low outside ``scan_mode``.
 =========================
 
 One set of port budgets holds for all eight placements of the partition.
-Budgets count from the mean clock arrival at the registers, so the insertion
-delay cancels and only OCV on the clock paths remains. The following table
-gives the share of the 1.0 ns period that is spent outside the partition.
+Each budget is the share of the period spent outside the partition, counted
+from the mean clock arrival at the partition's registers, so the insertion
+delay of the tree cancels and only OCV on the clock paths remains between
+the levels. The following table gives the budgets of each interface.
 
-=============================================== ========= =========
-Ports                                           Max (ps)  Min (ps)
-=============================================== ========= =========
-``ti_*``, ``cfg_*``, ``rst_n`` inputs           400       30
-``vo_ready`` input                              400       30
-``vo_*``, ``ti_credit``, ``st_*`` outputs       400       0
-=============================================== ========= =========
+=================== =================================================== ====== ====== ======== ========
+Interface           Ports                                               Dir.   Mode   Setup    Hold
+=================== =================================================== ====== ====== ======== ========
+Tone                ``ti_valid``, ``ti_data``, ``ti_cal``               in     func   400 ps   30 ps
+Tone                ``ti_credit``                                       out    func   400 ps   0 ps
+Vector              ``vo_valid``, ``vo_data``                           out    func   400 ps   0 ps
+Vector              ``vo_ready``                                        in     func   400 ps   30 ps
+Control             ``cfg_*``, ``rst_n``                                in     func   400 ps   30 ps
+Status              ``st_busy``, ``st_group``, ``st_err_*``             out    func   400 ps   0 ps
+Scan                ``scan_in``, ``scan_en``, ``scan_mode``             in     func   400 ps   30 ps
+Scan                ``scan_out``                                        out    func   400 ps   0 ps
+Every input         all of the above                                    in     shift  5000 ps  30 ps
+Every output        all of the above                                    out    shift  5000 ps  0 ps
+=================== =================================================== ====== ====== ======== ========
 
-Each budget leaves 600 ps inside the partition for its port register's path,
-and the top has 400 ps from its column register to the partition pin, which
-covers the longest strip wire from the column centre to the farthest
-partition pin (about 150 um) with repeaters. The flat timing of both levels on
-extracted parasitics proves the budgets at every placement.
+The setup budget is the external delay for the late check (an input delay
+with ``-max``, an output delay with ``-max``) and the hold budget the one for
+the early check (``-min``). At 1.0 ns and 30 ps of setup uncertainty, an input
+budget of 400 ps leaves 570 ps for the path from the pin to its first
+register inside the partition, which lies at the pin edge, and an output
+budget leaves the same for the path from the last register to the pin. The
+top has 400 ps, less its uncertainty, for the path from its column register
+to the partition pin, which covers the longest strip wire, from the column
+centre to the farthest partition pin (about 150 um), with repeaters. The
+top's leaves are balanced to the partitions' mean insertion, and the tap
+arrivals lie within 20 ps of each other, so the launch and capture clocks of
+a boundary path differ by OCV and tap spread alone.
+
+For hold, an input budget of 30 ps asks the top to change a partition input
+no earlier than 30 ps after the mean arrival, which the clock-to-output delay
+of its launch register and the wire to the pin give at FF, and lets the
+partition repair its own input paths against 30 ps less its 8 ps of hold
+uncertainty. An output budget of 0 ps leaves all hold repair of the
+partition's outputs to the top's capture path. In shift mode the period is
+10 ns, so half of it is given to each side for setup, and hold is budgeted as
+in functional mode.
+
+The flat timing of both levels, with every partition instance on the
+parasitics of the partition's sign-off run and the top on its own, proves
+the budgets at every placement. The following table gives the worst slack
+of the paths through each placement's pins, by mode and corner.
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+Placement Func     Func     Func     Func     Shift    Shift    Shift    Shift
+          setup SS hold SS  setup FF hold FF  setup SS hold SS  setup FF hold FF
+========= ======== ======== ======== ======== ======== ======== ======== ========
+u_part0   88.7     62.5     482.3    33.8     4460.4   61.0     4702.0   33.0
+u_part1   98.7     62.3     510.2    26.9     4455.0   60.7     4698.6   26.0
+u_part2   161.9    69.9     540.3    32.4     4466.0   68.3     4707.7   31.6
+u_part3   131.3    55.9     504.6    28.7     4443.7   54.3     4714.0   27.8
+u_part4   89.1     64.7     485.3    29.6     4415.4   63.1     4679.9   28.8
+u_part5   112.1    56.8     531.5    26.4     4434.3   55.2     4685.1   25.5
+u_part6   155.8    67.0     536.4    31.4     4407.6   65.4     4677.1   30.5
+u_part7   128.3    58.3     507.6    26.5     4455.0   56.7     4703.6   25.7
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+Every figure is in ps and positive. The worst boundary setup at SS is
+88.7 ps (``u_part0``) and the worst boundary hold at FF 26.4 ps in
+functional mode and 25.5 ps in shift mode (``u_part5``).
 
 12 Verification
 ===============

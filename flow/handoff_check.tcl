@@ -7,7 +7,7 @@
 # the slow corner.
 package require json
 
-set handoff $env(HANDOFF)
+set handoff $env(HANDOFF)/$env(CHECK_LEVEL)
 set level   $env(CHECK_LEVEL)
 set mode    $env(CHECK_MODE)
 set sdc     [expr {[info exists env(CHECK_SDC)] ? $env(CHECK_SDC) : "$handoff/${level}_$mode.sdc"}]
@@ -29,11 +29,16 @@ close $report
 
 # ---------------------------------------------------------------- libraries
 
-set releases {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+# In shift mode the clock gates pass no edge with the kit's own arcs.
+source [file dirname [info script]]/gate_arcs.tcl
+set work $env(CHECK_WORK)
+
+set releases {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz}
 foreach vt {RVT LVT SLVT} {
     dict for {group release} $releases {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
     }
+    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib $work
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {
     read_liberty $lib_dir/$macro.lib
@@ -42,7 +47,7 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 # The sign-off times the top with the partition's timing model of the
 # corner, so the check does too.
 if {$level ne "svt_part"} {
-    read_liberty $handoff/svt_part_slow.lib
+    read_liberty $env(HANDOFF)/svt_part/svt_part_slow.lib
 }
 
 # ---------------------------------------------------------------- netlist and parasitics
@@ -79,6 +84,7 @@ foreach {kind side} {setup max hold min} {
     set verdict [expr {abs($slack - $signed) <= $limit ? "matches" : "differs"}]
     puts [format "%-9s %-6s %-6s SS  slack %8.1f ps  signed %8.1f ps  %s" $level $mode $kind $slack $signed $verdict]
     if {$verdict ne "matches"} {
+        report_checks -path_delay $side -format full_clock_expanded -digits 4
         fault [format "%s slack %.1f ps, signed %.1f ps, more than %.0f ps apart" $kind $slack $signed $limit]
     }
 }

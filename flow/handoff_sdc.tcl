@@ -4,25 +4,56 @@
 
 # One mode a session, since a port delay with a reference pin can't be
 # replaced by reading the other mode's constraints.
-if {[info exists env(PART_VIEWS)]} {
-    source [file dirname [info script]]/top/setup.tcl
-} else {
-    source [file dirname [info script]]/setup.tcl
-}
-
-set corner     [lindex $corners 0]
+set design     $env(DESIGN)
+set build_dir  $env(BUILD_DIR)
+set views      $build_dir/views
 set mode       $env(SDC_MODE)
 set source_sdc $env(SDC_[string toupper $mode])
-set views      $build_dir/views
+set platform   $env(FLOW_HOME)/platforms/asap7
+set lib_dir    $platform/lib/NLDM
+set corner     slow
+set corner_tag [dict create slow SS]
+
+set_thread_count $env(THREADS)
+
+# ---------------------------------------------------------------- libraries
+
+# The clock gates' own arcs pass no edge in shift mode, which would leave
+# the registers behind them out of the mean arrival.
+source [file dirname [info script]]/gate_arcs.tcl
+
+foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib $build_dir/handoff_liberty
+}
+foreach master {fakeram_256x128 fakeram_256x64} {
+    read_liberty $lib_dir/$master.lib
+}
+if {[info exists env(PART_VIEWS)]} {
+    read_liberty $env(PART_VIEWS)/svt_part_slow.lib
+}
 
 # ---------------------------------------------------------------- signed layout
 
-# The delivered netlist and the parasitics of this corner, with the
-# abstracts so that the macros and partitions are known as blocks
-if {[info commands read_top_physical] ne ""} { read_top_physical } else { read_physical }
+# The delivered netlist and the parasitics that the sign-off run extracted
+# at this corner, with the abstracts so that the macros and partitions are
+# known as blocks
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeram_256x64} {
+    read_lef $platform/lef/$master.lef
+}
+if {[info exists env(PART_VIEWS)]} {
+    read_lef $build_dir/svt_part.lef
+}
 read_verilog $views/$design.v
 link_design $design
-read_spef $views/${design}_$corner.spef
+read_spef $env(HANDOFF_SPEF)
 
 # ---------------------------------------------------------------- arrivals
 

@@ -38,11 +38,16 @@ set_cmd_units -time ps -capacitance fF
 
 # The releases that the flow reads; the kit holds a later SIMPLE library
 # at one corner beside them.
-set releases {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+# The sequential ones are read from copies whose clock gates pass an edge
+# with SE held high, or shift mode leaves the gated registers untimed.
+source [file dirname [info script]]/../flow/gate_arcs.tcl
+
+set releases {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz}
 foreach vt {RVT LVT SLVT} {
     dict for {group release} $releases {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$release
     }
+    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib $env(FLAT_REPORTS)/liberty_$corner_tag
 }
 # The SRAMs have one typical view, which serves every corner.
 foreach macro {fakeram_256x128 fakeram_256x64} {
