@@ -92,7 +92,7 @@ layout.
 ==== ====================================================== ======== ================================================= ================================================
 Item Failing case                                           Severity Fix                                               Covered by
 ==== ====================================================== ======== ================================================= ================================================
-C1   The outline of the RTL freeze stood in no limit, so a  medium   Die area of both levels held as a goal of the      ``goals`` check of runs 012 and 013
+C1   The outline of the RTL freeze stood in no limit, so a  medium   Die area of both levels held as a goal of the      ``goals`` check of runs 012 and 017
      later layout could grow the die unseen.                         limits (19,200 and 201,700 um2).
 C2   Two own pending rows called the limits' cell counts a  low      Rows removed. The specification gives estimate    size section of the specification, run 012
      misstatement, although every count is an estimate.              against synthesis and the partition's cells by

@@ -88,7 +88,7 @@ places ``hati_svt`` needs neither partition abstract.
 The following figures rest on estimates. The SRAMs are the kit's
 ``fakeram`` macros, with a typical timing view only and no drawn layout
 (section 4.4), so every path through an SRAM is an estimate, and the IR
-drop takes assumed SRAM power (section 5.2). The partition's timing models
+drop takes assumed SRAM power (section 6.2). The partition's timing models
 are characterized on the views stage's own extraction, which differs from
 the sign-off's: on it the partition's functional setup slack at SS reads
 16.9 ps where 30.7 ps was signed. The boundary between the levels is
@@ -381,13 +381,57 @@ Level        Limit     Measured from                                     Run 011
 Each partition holds two ``fakeram_256x128`` and one ``fakeram_256x64``, 24
 SRAMs in the block. They are the kit's ``fakeram`` macros. They have a
 timing view at the typical corner only and no drawn layout, and the area of
-each in the GDS is an empty box. Section 5.2 gives what this means for
+each in the GDS is an empty box. Section 6.2 gives what this means for
 timing and power.
 
-5 Known limitations
+5 Flat timing and idle power
+============================
+
+The flat timing check times both levels together, with every partition
+instance on the partition's netlist and the parasitics of its sign-off run,
+and the top on its own, at SS and FF with 5% OCV. The following table gives
+its figures on the layouts of run 016, in ps.
+
+=========== ========= ======= ======= ============ ============ ===========
+Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
+=========== ========= ======= ======= ============ ============ ===========
+func        SS        +30.4   +25.1   3.1          530.7        37.2
+func        FF        +272.7  +9.7    3.5          330.8        52.4
+shift       SS        +964.8  +25.1   n/a          530.7        44.3
+shift       FF        +981.1  +9.7    n/a          330.8        45.2
+=========== ========= ======= ======= ============ ============ ===========
+
+Insertion and flat skew are those of ``clk`` (``scan_clk`` in shift mode).
+``axi_clk`` has an insertion of 509.1 ps at SS and 282.8 ps at FF and a flat
+skew of 10.4 ps and 4.5 ps. The limits are 20 ps of tap spread, 600 ps of
+insertion for ``clk``, 700 ps for ``axi_clk`` and 100 ps of flat skew. The
+boundary slack of each partition placement is given in the Hati-SVT
+specification, section 11, and in ``placements.txt``.
+
+The idle-power check runs the workload on the routed netlists of both
+levels and reads power at TT from the activity of two windows, one symbol
+at the full rate and the idle window after traffic stops. The following
+table gives its figures for run 016, in mW.
+
+=================== ========== ==========
+Figure              Workload   Idle
+=================== ========== ==========
+total               78.343     4.865
+SRAMs               21.255     3.094
+standard cells      57.088     1.772
+clock network       10.094     0.526
+=================== ========== ==========
+
+Idle standard-cell power is 3.10% of that of the workload, against the
+limit of 15%. The windows run from 12,630 to 24,644 ns and from 24,744 to
+27,744 ns of the workload run, and 99.8% of the pins are annotated in
+each. The SRAMs' power is the estimate of their views and is left out of
+the ratio.
+
+6 Known limitations
 ===================
 
-5.1 Groups across a resource-unit edge
+6.1 Groups across a resource-unit edge
 --------------------------------------
 
 A group's station pair is fixed by its first tone in which a slot carries a
@@ -401,7 +445,7 @@ stations beyond the edge receive no update from the group. The decoder
 must keep a group's station pair constant over its 16 tones (Hati-SVT
 interface, section 2).
 
-5.2 SRAM views
+6.2 SRAM views
 --------------
 
 The SRAM views are estimates. Because the timing view is typical only, the
@@ -411,7 +455,7 @@ late in place of slow and fast views. The IR-drop analysis takes each
 timing and IR-drop results of both levels hold only as far as the real
 macros stay within these estimates.
 
-5.3 DRC on sampled windows
+6.3 DRC on sampled windows
 --------------------------
 
 The DRC of the merged top GDS is judged on windows of the die. Each run of
@@ -422,7 +466,7 @@ every window, the markers of 15 rules that the kit's stock blocks also
 break are not judged. They are led by the AUX via rules of M3 to M8,
 ``M1.S.2`` and ``LIG.S.4-5``.
 
-5.4 Groups of more than 16 tones
+6.4 Groups of more than 16 tones
 --------------------------------
 
 The partition on its own accepts a group of more than 16 tones, and 32
