@@ -28,4 +28,9 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 010 hati_svt   cc3ef09   sign-off   +0.052  0        +0.010  0        0     201,680   010_top_signoff_5
 011 svt_part   fb247ee   sign-off   +0.031  0        +0.010  0        0     19,194    011_make_signoff_clean
 011 hati_svt   fb247ee   sign-off   +0.052  0        +0.010  0        0     201,680   011_make_signoff_clean
+012 svt_part   5bebd8b   sign-off   +0.031  0        +0.010  0        0     19,194    012_partition_outline_goal
+013 hati_svt   b4f8b41   cut short  n/a     n/a      n/a     n/a      0     201,680   013_top_outline_goal
+014 hati_svt   fb247ee   DRC draws  n/a     n/a      n/a     n/a      0     201,680   014_top_drc_draws
+015 both       cd23b62   function   n/a     n/a      n/a     n/a      n/a   n/a       015_mutants_and_bench
+016 svt_part   f13a1d4   sign-off   +0.031  0        +0.010  0        0     19,194    016_handoff_rebuild
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
