@@ -50,7 +50,8 @@ File                            Content                                         
 
 The corner ``<c>`` is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). The
 SPEF files are the extraction of the sign-off run itself, so that the
-delivered set times exactly as signed. Each timing model is written in a
+delivered set times exactly as signed. The kit has one set of RC rules for
+every corner, so the three SPEF files of a level are equal. Each timing model is written in a
 session with only its own corner loaded, from the functional constraints
 without driving cells, so that the fast model never carries slow
 clock-to-output delays and no port driver is counted into the arcs.
@@ -390,7 +391,7 @@ timing and power.
 The flat timing check times both levels together, with every partition
 instance on the partition's netlist and the parasitics of its sign-off run,
 and the top on its own, at SS and FF with 5% OCV. The following table gives
-its figures on the layouts of run 016, in ps.
+its figures on the layouts of runs 016 and 017, which are identical, in ps.
 
 =========== ========= ======= ======= ============ ============ ===========
 Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
@@ -411,7 +412,7 @@ specification, section 11, and in ``placements.txt``.
 The idle-power check runs the workload on the routed netlists of both
 levels and reads power at TT from the activity of two windows, one symbol
 at the full rate and the idle window after traffic stops. The following
-table gives its figures for run 016, in mW.
+table gives its figures for runs 016 and 017, in mW.
 
 =================== ========== ==========
 Figure              Workload   Idle

@@ -33,4 +33,6 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 014 hati_svt   fb247ee   DRC draws  n/a     n/a      n/a     n/a      0     201,680   014_top_drc_draws
 015 both       cd23b62   function   n/a     n/a      n/a     n/a      n/a   n/a       015_mutants_and_bench
 016 svt_part   f13a1d4   sign-off   +0.031  0        +0.010  0        0     19,194    016_handoff_rebuild
+017 svt_part   13d5e1e   sign-off   +0.031  0        +0.010  0        0     19,194    017_release
+017 hati_svt   13d5e1e   sign-off   +0.052  0        +0.010  0        0     201,680   017_release
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
