@@ -118,7 +118,7 @@ C8   The specification placed the distributor and the       low      Floorplan s
      does not show. No picture showed the strip or tree.
 C9   The README gave 10 um as the channel limit. The        low      Specification's 12 um and the planned 10 um as    README table
      requirements allow 12 um.                                       separate rows.
-C10  The top's DRC judged 416 of 2,079 windows in one draw. medium   Two more draws on the merged GDS.                 runs 013 and 014
+C10  The top's DRC judged 416 of 2,079 windows in one draw. medium   Four more draws on the merged GDS, 1,147 windows  runs 014, 017 and 018
 C11  A second mutant draw caught 25 of 30, under the bar of high     Tests for its survivors, and a flush and a pair   ``--seed 2`` mutant checks of both levels
      26.                                                             decision of one cycle ordered.                    (run 015)
 C12  The hand-off constraints sourced the sign-off's helper high     Stand-alone SDC with the budgets as numbers. The  ``make check-handoff-sdc``, which still fails

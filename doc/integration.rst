@@ -460,12 +460,13 @@ macros stay within these estimates.
 --------------------------
 
 The DRC of the merged top GDS is judged on windows of the die. Each run of
-the check takes 416 of the die's 2,079 windows. The default draw (run 013)
-and two further draws (run 014) together judged 844 distinct windows
-(40.6%) with no violation. The other 1,235 windows were not judged. In
-every window, the markers of 15 rules that the kit's stock blocks also
-break are not judged. They are led by the AUX via rules of M3 to M8,
-``M1.S.2`` and ``LIG.S.4-5``.
+the check takes 416 of the die's 2,079 windows, and the partition's check
+takes 42 of its 210. The default draw of the release (run 017) and four
+further draws (run 018) together judged 1,147 distinct windows of the top
+(55.2%) with no violation. The other 932 windows were not judged. In every
+window, the markers of 15 rules that the kit's stock blocks also break are
+not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
+``LIG.S.4-5``.
 
 6.4 Groups of more than 16 tones
 --------------------------------
