@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-monitors check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-monitors check-stored-bits check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -38,6 +38,7 @@ help:
 	@echo "make handoff            the hand-off views of both levels in build/handoff"
 	@echo "make signoff            every level from RTL, the sign-off runs and the own checks"
 	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
+	@echo "make check-stored-bits  unread vector store bits reach no output (mutant 23)"
 
 # ---------------------------------------------------------------- content stamps
 
@@ -192,6 +193,9 @@ check-fourstate:
 check-monitors:
 	tools/check_monitors.sh
 
+check-stored-bits:
+	scripts/check_stored_bits.sh
+
 # The power floor that the proof of mutant 8 assumes, from the distributor's
 # group bound through the tone queue to the accumulators
 FORMAL_B := $(CURDIR)/build/formal
@@ -203,6 +207,8 @@ formal-mutant-8:
 	test -e $(FORMAL_B)/queue_order/PASS
 	cd formal && sby -f -d $(FORMAL_B)/part_power_read part_power_read.sby
 	test -e $(FORMAL_B)/part_power_read/PASS
+	cd formal && sby -f -d $(FORMAL_B)/strip_tone_link strip_tone_link.sby prove
+	test -e $(FORMAL_B)/strip_tone_link/PASS
 
 .PHONY: formal-mutant-8
 
@@ -233,7 +239,7 @@ check-flat:
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-monitors check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-stored-bits check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures
