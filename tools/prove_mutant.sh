@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # tools/prove_mutant.sh UNIT CLAIM PATCH WORK_DIR
-#   UNIT   a module of rtl/part_*.sv, part_refresh_bounded or svt_part
+#   UNIT   a module of rtl/part_*.sv, part_refresh_bounded, part_refresh_stored
+#          or svt_part
 #   CLAIM  reset (free registers after a reset of rst_n) or paired
 set -euo pipefail
 
@@ -26,6 +27,7 @@ fail() {
 # The top shares the SRAM wrappers and the clock gate, so a patch may not
 # change them.
 unit=${top%_bounded}
+unit=${unit%_stored}
 part_files="svt_pkg.sv $(cd rtl && ls part_*.sv)"
 constant_keys=""
 if [ "$unit" = svt_part ]; then
@@ -100,6 +102,29 @@ if [ "$top" = part_refresh_bounded ]; then
     .power_a (power_a_bounded),
     .power_b (power_b_bounded)
   );
+
+endmodule
+EOF
+    } > "$wrapper"
+elif [ "$top" = part_refresh_stored ]; then
+    wrapper=$work/$top.sv
+    {
+        sed -n '/^module part_refresh$/,/^);/p' rtl/part_refresh.sv | sed "s/^module part_refresh\$/module $top/"
+        cat <<'EOF'
+
+  logic [127:0] v_wdata_full;
+
+  part_refresh u_refresh (
+    .*,
+    .v_wdata (v_wdata_full)
+  );
+
+  // Bits 0 to 2 of each stored vector field, which the partition never reads back
+  always_comb begin
+    v_wdata = v_wdata_full;
+    for (int field = 0; field < 8; field++)
+      v_wdata[15*field +: 3] = '0;
+  end
 
 endmodule
 EOF

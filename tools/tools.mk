@@ -54,4 +54,19 @@ PART_MUTANT_PROOF_DIR ?= build/mutant_proofs
 proof-mutant-part-16:
 	$(PROVE_MUTANT) part_mac reset tests/cases/mutant_part_016.patch $(PART_MUTANT_PROOF_DIR)/part_016
 
-.PHONY: proof-mutant-8 proof-mutant-part-16
+# The refresh with the partition's mutant 23 on each field that it may hit,
+# seen through the vector store bits that the partition reads back. The
+# control on bit 3, which is read, must be refuted with a difference.
+MUTANT_23_FIELDS := 0 2 4 6
+
+proof-mutant-part-23:
+	for field in $(MUTANT_23_FIELDS); do \
+	    $(PROVE_MUTANT) part_refresh_stored reset tests/cases/mutant_part_023_field$$field.patch \
+	        $(PART_MUTANT_PROOF_DIR)/part_023_field$$field || exit 1; \
+	done
+	! $(PROVE_MUTANT) part_refresh_stored reset tests/cases/mutant_part_023_read.patch \
+	    $(PART_MUTANT_PROOF_DIR)/part_023_read
+	grep -q '"verdict": *"NOT-EQUIVALENT"' $(PART_MUTANT_PROOF_DIR)/part_023_read/proof/report.json
+	@echo "proof-mutant-part-23: PASS (four fields equivalent, the control refuted)"
+
+.PHONY: proof-mutant-8 proof-mutant-part-16 proof-mutant-part-23
