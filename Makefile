@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-monitors check-stored-bits check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-monitors check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -39,6 +39,7 @@ help:
 	@echo "make signoff            every level from RTL, the sign-off runs and the own checks"
 	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
 	@echo "make check-stored-bits  unread vector store bits reach no output (mutant 23)"
+	@echo "make check-equivalence-final  routed partition netlist against the RTL"
 
 # ---------------------------------------------------------------- content stamps
 
@@ -233,13 +234,25 @@ check-cells-top:
 check-scan-top:
 	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(B)/views/svt_part.v $(B)/9_fill.def $(PL)
 
+# The delivered netlist of the routed partition against the RTL. The
+# sign-off's comparison leaves the multipliers' products to random cycles.
+EQUIVALENCE_FINAL := build/checks/equivalence_final
+
+check-equivalence-final:
+	mkdir -p $(EQUIVALENCE_FINAL)
+	printf '%s\n' $(RTL_FILES) > $(EQUIVALENCE_FINAL)/rtl_files.txt
+	$(EQUIVALENCE) $(EQUIVALENCE_FINAL)/proof $(EQUIVALENCE_FINAL)/rtl_files.txt \
+	    $${NETLIST:-$(B)/views/svt_part.v} $(B)/stages > $(EQUIVALENCE_FINAL)/proof.log 2>&1 \
+	    || { tail -5 $(EQUIVALENCE_FINAL)/proof.log; exit 1; }
+	grep -h "Verdict" $(EQUIVALENCE_FINAL)/proof.log | cut -c1-120
+
 check-flat:
 	tools/check_flat_timing.sh top
 
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-monitors check-stored-bits check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures
