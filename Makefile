@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-monitors check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -38,6 +38,7 @@ help:
 	@echo "make handoff            the hand-off views of both levels in build/handoff"
 	@echo "make signoff            every level from RTL, the sign-off runs and the own checks"
 	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
+	@echo "make check-merge-bound  egress merge total bound fails on a broken round robin"
 	@echo "make check-stored-bits  unread vector store bits reach no output (mutant 23)"
 	@echo "make check-equivalence-final  routed partition netlist against the RTL"
 
@@ -175,7 +176,7 @@ CI_OUT := build/signoff
 ci:
 	signoff run signoff/hati_svt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_function
 	python3 model/test_model.py
-	$(MAKE) check-fourstate
+	$(MAKE) check-fourstate check-merge-bound
 	$(MAKE) place-part equivalence-part
 	$(MAKE) check-floorplan
 	signoff run signoff/svt_part.toml --early $(B)/5_scan_stitch.def --out $(CI_OUT)/ci_early_part
@@ -193,6 +194,9 @@ check-fourstate:
 
 check-monitors:
 	tools/check_monitors.sh
+
+check-merge-bound:
+	tools/check_merge_bound.sh
 
 check-stored-bits:
 	scripts/check_stored_bits.sh
@@ -252,7 +256,7 @@ check-flat:
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-monitors check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures

@@ -621,7 +621,9 @@ workload         two back-to-back full symbols at one tone every 3 cycles, then
                  ends with partitions 3 and 7 competing at the merge while
                  ``pre_ready`` is low 99% of the time
 random           random stations, groups and gaps with precoder backpressure,
-                 and the same competing phase at the end
+                 the same competing phase, then single-tone groups to all
+                 eight partitions back to back with ``pre_ready`` held low and
+                 then high about one cycle in ten
 group_rules      every open-group rule of section 3.1, including a cut-off
                  group restarted with other stations and the enable cleared
 numerics         a receive chain at zero, a zero calibration coefficient, a
@@ -643,7 +645,12 @@ sweep            every entry of every partition after reset, queues backed up
 
 Every run checks the merge bound of the interface specification (section
 5.1) between the two vectors of each refresh, and fails if its case holds
-such pairs and none was checked.
+such pairs and none was checked. The last phase of the random run keeps
+every column full, so the total between the two vectors of a refresh is set
+by the round robin alone. ``make check-merge-bound`` also runs the random
+case on a copy of the RTL whose round robin leaves its pointer unchanged
+when column 3 is taken, so that column 3 keeps the port while it has vectors
+ready. That copy must fail the total bound and no other check.
 
 The clock gates and the refresh's normalizer are also watched from inside.
 ``make check-monitors`` binds monitors into the RTL and runs the workload,

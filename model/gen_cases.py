@@ -497,6 +497,7 @@ def case_random():
             random_group(traffic, rng)
         case.settle()
     column_contest(case, traffic, rng)
+    port_flood(case, Traffic(case, Random(0x5E7_0020), channels), Random(0x5E7_0021))
     case.ready(0)
     return case
 
@@ -523,6 +524,34 @@ def column_contest(case, traffic, rng):
             local = 16 + (len(CONTEST_PARTITIONS) * round_index + order) % 16
             traffic.group(svt.group_of(partition, local), sta_a, sta_b)
     case.settle()
+
+
+# Single-tone groups to every partition in turn
+FLOOD_ROUNDS = 4
+FLOOD_GROUPS = 96
+FLOOD_HOLD = 400
+FLOOD_STALL = 90
+
+
+def port_flood(case, traffic, rng):
+    """Every column keeps vectors waiting at the precoder port.
+
+    The groups reach all eight partitions back to back while the precoder
+    is stalled, so that every column's merge and input register are full
+    when the port opens. The port then takes a vector on about one cycle in
+    ten, slower than the partitions refresh, so the columns stay full and
+    the round robin alone decides how many vectors pass between the two
+    vectors of a refresh.
+    """
+    for flood in range(FLOOD_ROUNDS):
+        case.ready(FLOOD_STALL, seed=0x4000 + flood, hold=FLOOD_HOLD)
+        for index in range(FLOOD_GROUPS):
+            partition = (index + flood) % 8
+            sta_a, sta_b = rng.pair()
+            local = (index // 8 + 4 * flood) % 32
+            traffic.group(svt.group_of(partition, local), sta_a, sta_b,
+                          positions=(15,), gap=1)
+        case.settle()
 
 
 # ============================================================================
