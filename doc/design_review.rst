@@ -153,7 +153,36 @@ H4   The hand-off set lacked the partition abstract that    low      Both abstra
      and the flat boundary figures.                                  holds its commit, checksums and the flat table.
 ==== ====================================================== ======== ================================================= ================================================
 
-5 Checked and sound
+5 Release reading
+=================
+
+A reading of release 1.0 against its own list of open items found the
+weaknesses in the following table. None changed the RTL or the layout, and
+each fix is a test, a proof or a check that was first seen to fail on a
+damaged input.
+
+==== ====================================================== ======== ================================================= ================================================
+Item Failing case                                           Severity Fix                                               Covered by
+==== ====================================================== ======== ================================================= ================================================
+L1   Partition mutant 23 (bit 1 of a stored vector field)   low      Refresh proved equal from reset with bits 0 to 2  ``make proof-mutant-part-23``, whose control on
+     had no proof. The memory-model proof of run 015 gave            of each stored field held low, for the four       bit 93 is refuted, and ``make
+     no answer on its control, so it could not be shown             fields the mutant can reach. The forward cone of  check-stored-bits`` (run 019)
+     to fail.                                                        those bits through the partition, with the SRAM
+                                                                     models, reaches no output.
+L2   The strip stage's tone path between the distributor    medium   Property proof on the whole top with the strip    ``make formal-mutant-8`` (run 019)
+     and the partitions' tone queues was argued from the             stages, clock gates and distributor: no tone is
+     RTL, so the floor under the proof of mutant 8 rested            lost, invented or duplicated, and data and
+     on a reading.                                                   calibration arrive unchanged.
+L3   The egress merge's total bound of 14 was never seen    medium   The random case ends with single-tone groups to   ``make check-merge-bound``, ``random`` run
+     to fail, and no run came nearer than 3.                         every partition with the port slow (worst 7). A   (run 019)
+                                                                     round robin that keeps its pointer on column 3
+                                                                     fails it with 18.
+L4   The sign-off's rtl check compares 416 of the           medium   Own proof of the delivered routed partition       ``make check-equivalence-final`` (run 019),
+     partition's 21,217 points on random cycles only.                netlist against the RTL, with the SRAMs compared  functional mode only
+                                                                     at their pins.
+==== ====================================================== ======== ================================================= ================================================
+
+6 Checked and sound
 ===================
 
 The readings found these parts of the plan sound: the word widths (168-bit

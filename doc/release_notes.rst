@@ -47,7 +47,8 @@ printed and the checksums of the delivered files.
 The integration notes (Hati-SVT integration notes, section 6) give the
 known limitations: a group that straddles a resource-unit edge updates only
 its first station pair, the SRAM views are estimates, and the DRC of the
-merged top was judged on 844 of its 2,079 windows.
+merged top was judged on 1,147 of its 2,079 windows in runs 017 and 018
+and on 1,479 in the eight draws of run 019.
 
 4 Next release
 ==============
@@ -61,8 +62,9 @@ The following items could be taken up next:
   reads, so that its shift-mode hold repair sees the gated registers
 * the partition's timing models characterized on the sign-off's
   extraction, which would remove the setup pessimism of the views stage
-* a proof of partition mutant 23 with a memory model that can be shown to
-  fail, and a test that makes the egress merge's total bound of 14 vectors
-  fail when broken
 * a bound on the group length inside the partition, which today relies on
   the distributor
+* an equivalence proof of the routed netlists in shift mode, and of the
+  top's netlist as a whole
+* the strip tone link proved with the partitions' hookup and the reset
+  edges, beyond the zero-delay model of run 019
