@@ -39,9 +39,9 @@ R5   With each reset synchronized in its own domain and the high     Both pins s
 R6   Eight top chains hold 3,200 flip-flops against about   high     18 chains a partition and 12 at the top, 156 in    chain-length check in CI and the scan shift
      3,500 to 4,000, and 16 partition chains hold 6,400              all, at most 400 flip-flops each with 15%          simulation through every chain
      against about 5,700.                                            headroom at the first synthesis.
-R7   The latency table left out the second station's SRAM   medium   Reads issued once the group's pair is fixed, and   ``group_latency_cycles`` against 72 in the
+R7   The latency table left out the second station's SRAM   medium   Reads issued once the group's pair is fixed, and  ``group_latency_cycles`` against 72 in the
      read and the second vector on the one output port.              the second vector counted (69 cycles).            workload run
-R8   A 125 x 110 um partition is at 53% before the tree,    medium   First estimate 130 x 115 um and a die of about     floorplan check of the final partition
+R8   A 125 x 110 um partition is at 53% before the tree,    medium   First estimate 130 x 115 um and a die of about    floorplan check of the final partition
      hold and repeater cells, and near 57% after them.               560 x 285 um, derived again from synthesis.       utilization
 R9   With ``p_s`` on the shared multipliers a tone needs 18 medium   The MAC has its own squarers for ``p_s``.          synthesis cell report per unit and the latency
      products and 5 cycles, and the latency reaches 83.                                                                 figure
@@ -157,16 +157,16 @@ H4   The hand-off set lacked the partition abstract that    low      Both abstra
 =================
 
 A reading of release 1.0 against its own list of open items found the
-weaknesses in the following table. None changed the RTL or the layout, and
-each fix is a test, a proof or a check that was first seen to fail on a
-damaged input.
+weaknesses in the following table. None changed the RTL or the layout.
+The fix of each of L1 to L4 is a test, a proof or a check that was first
+seen to fail on a damaged input, and that of L5 and L6 is a run.
 
 ==== ====================================================== ======== ================================================= ================================================
 Item Failing case                                           Severity Fix                                               Covered by
 ==== ====================================================== ======== ================================================= ================================================
 L1   Partition mutant 23 (bit 1 of a stored vector field)   low      Refresh proved equal from reset with bits 0 to 2  ``make proof-mutant-part-23``, whose control on
      had no proof. The memory-model proof of run 015 gave            of each stored field held low, for the four       bit 93 is refuted, and ``make
-     no answer on its control, so it could not be shown             fields the mutant can reach. The forward cone of  check-stored-bits`` (run 019)
+     no answer on its control, so it could not be shown              fields the mutant can reach. The forward cone of  check-stored-bits`` (run 019)
      to fail.                                                        those bits through the partition, with the SRAM
                                                                      models, reaches no output.
 L2   The strip stage's tone path between the distributor    medium   Property proof on the whole top with the strip    ``make formal-mutant-8`` (run 019)
@@ -180,6 +180,12 @@ L3   The egress merge's total bound of 14 was never seen    medium   The random 
 L4   The sign-off's rtl check compares 416 of the           medium   Own proof of the delivered routed partition       ``make check-equivalence-final`` (run 019),
      partition's 21,217 points on random cycles only.                netlist against the RTL, with the SRAMs compared  functional mode only
                                                                      at their pins.
+L5   Release 1.0 was signed off at ``13d5e1e`` (run 017),   medium   The release's ``make signoff`` with the release   run 020, commit ``2656ba7``
+     before run 019 changed the ``random`` case, so no               bars repeated from a fresh clone of the final
+     whole sign-off judged the testbench as committed.               commit, with CI on the same commit.
+L6   The union of the top's DRC draws of runs 017 to 019    low      Seeds 2 to 5 drawn again on the same GDS, and     ``runs/020_drc_windows.txt`` (run 020)
+     was not counted, since the list of run 018 was lost.            the windows of all thirteen draws counted:
+                                                                     1,751 of 2,079, no violation.
 ==== ====================================================== ======== ================================================= ================================================
 
 6 Checked and sound

@@ -461,13 +461,11 @@ macros stay within these estimates.
 
 The DRC of the merged top GDS is judged on windows of the die. Each run of
 the check takes 416 of the die's 2,079 windows, and the partition's check
-takes 42 of its 210. The default draw of the release (run 017) and four
-further draws (run 018) together judged 1,147 distinct windows of the top
-(55.2%) with no violation. Eight further draws (run 019, seeds 6 to 13)
-judged 1,479 windows (71.1%) with no violation. The union of both sets was
-not counted, and the windows outside it were not judged. In every
-window, the markers of 15 rules that the kit's stock blocks also break are
-not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
+takes 42 of its 210. Thirteen draws of the top, the default draw of the
+release sign-off and seeds 2 to 13 (runs 019 and 020), together judged
+1,751 distinct windows (84.2%) with no violation. The other 328 windows
+were not judged. In every window, the markers of 15 rules that the kit's
+stock blocks also break are not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
 ``LIG.S.4-5``.
 
 6.4 Groups of more than 16 tones

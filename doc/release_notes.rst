@@ -10,7 +10,7 @@ Hati-SVT release notes
 =============
 
 Release 1.0 is the hardened block ``hati_svt`` in ASAP7 at 1.0 GHz, built
-from commit ``13d5e1e``. It contains eight hardened partitions
+from commit ``2656ba7``. It contains eight hardened partitions
 (``svt_part``) with three SRAMs each around the strip of top logic, and
 meets every limit of the specification at both levels. The following table
 lists what the release holds.
@@ -31,15 +31,17 @@ Run records                     ``runs/``
 2 Sign-off
 ==========
 
-Run 017 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
+Run 020 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
 ran in a fresh clone of the release commit with an empty build folder. It
 built both levels from RTL to GDS, ran the sign-off of each level with the
 release bars, ran the project's own checks, gathered the hand-off set and
-proved that the delivered constraints time as signed. It took 3 hours 42
+proved that the delivered constraints time as signed. It took 3 hours 49
 minutes on 8 cores, and gave SIGNOFF PASS for the partition (30 checks) and
 the top (31 checks), with every own check passing and nothing open. The
-record of run 017 gives the verdict lines, the notes that the sign-off
-printed and the checksums of the delivered files.
+record of run 020 gives the verdict lines, the notes that the sign-off
+printed and the checksums of the delivered files. Run 017 had signed off
+commit ``13d5e1e`` with the same layouts and figures; run 019 then added
+proofs and changed the testbench's ``random`` case, which run 020 judges.
 
 3 Limitations
 =============
@@ -47,8 +49,8 @@ printed and the checksums of the delivered files.
 The integration notes (Hati-SVT integration notes, section 6) give the
 known limitations: a group that straddles a resource-unit edge updates only
 its first station pair, the SRAM views are estimates, and the DRC of the
-merged top was judged on 1,147 of its 2,079 windows in runs 017 and 018
-and on 1,479 in the eight draws of run 019.
+merged top was judged on 1,751 of its 2,079 windows by thirteen draws
+(runs 019 and 020).
 
 4 Next release
 ==============

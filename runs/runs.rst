@@ -37,4 +37,6 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 017 hati_svt   13d5e1e   sign-off   +0.052  0        +0.010  0        0     201,680   017_release
 018 hati_svt   13d5e1e   DRC draws  n/a     n/a      n/a     n/a      0     201,680   018_top_drc_draws_2
 019 both       9c27bf6   function   n/a     n/a      n/a     n/a      0     201,680   019_release_checks
+020 svt_part   2656ba7   sign-off   +0.031  0        +0.010  0        0     19,194    020_release_rebuild
+020 hati_svt   2656ba7   sign-off   +0.052  0        +0.010  0        0     201,680   020_release_rebuild
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
