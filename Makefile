@@ -310,7 +310,12 @@ TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TO
                $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib) \
                $(TOP_B)/views/$(TOP)_func.sdc $(TOP_B)/views/$(TOP)_shift.sdc \
                $(TOP_B)/reports/tap_arrival_slow.txt $(TOP_B)/reports/tap_arrival_fast.txt \
+               $(TOP_DIR)/htree.tcl $(TOP_DIR)/tap_report.tcl \
                build/checks/flat_top/placements.txt doc/integration.rst
+
+# Figures of the own checks that go with the views, as their logs give them
+FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,build/checks/flat_top/$(mode)_$(corner).log))
+IDLE_LOG  := build/checks/idle_power/power.log
 
 HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(B)/views/$(DESIGN)_$(mode).sdc)
 
@@ -334,15 +339,31 @@ define gather
 	    cp $(SIGNED)/$(1)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$${pair%:*}.spef || exit 1; \
 	done
 	{ git rev-parse HEAD; git status --porcelain --untracked-files=no | sed 's/^/modified: /'; } > $(HANDOFF)/$(1)/COMMIT
-	cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 endef
+
+# figures FILE PATTERN LOGS: the matching lines of the logs, each of which
+# must hold some
+define figures
+	for log in $(3); do \
+	    grep -E '$(2)' $$log > /dev/null || { echo "handoff: no figures in $$log" >&2; exit 1; }; \
+	    echo "# $$(basename $$log)"; grep -E '$(2)' $$log; echo; \
+	done > $(1)
+endef
+
+sums = cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 
 handoff: gds-part views-part gds-top views-top taps-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	$(call gather,$(DESIGN),$(PART_HANDOFF))
 	cp $(TOP_B)/svt_part.lef $(HANDOFF)/$(DESIGN)/$(DESIGN)_top.lef
-	cd $(HANDOFF)/$(DESIGN) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	$(call sums,$(DESIGN))
 	$(call gather,$(TOP),$(TOP_HANDOFF))
+	awk '/^11 Partition port budgets$$/ { keep = 1 } /^12 Verification$$/ { keep = 0 } keep' doc/specification.rst \
+	    > $(HANDOFF)/$(TOP)/port_budgets.rst
+	grep -q '^u_part7 ' $(HANDOFF)/$(TOP)/port_budgets.rst || { echo "handoff: no port budgets in the specification"; exit 1; }
+	$(call figures,$(HANDOFF)/$(TOP)/flat_timing.txt,^(FIGURE|flat_timing) ,$(FLAT_LOGS))
+	$(call figures,$(HANDOFF)/$(TOP)/idle_power.txt,^(FIGURE|idle_power),$(IDLE_LOG))
+	$(call sums,$(TOP))
 	@echo "hand-off set in $(HANDOFF): $$(ls $(HANDOFF)/$(DESIGN) | wc -l) and $$(ls $(HANDOFF)/$(TOP) | wc -l) files"
 
 # Each delivered SDC read by a fresh timer with the delivered netlist,

@@ -159,7 +159,8 @@ H4   The hand-off set lacked the partition abstract that    low      Both abstra
 A reading of release 1.0 against its own list of open items found the
 weaknesses in the following table. None changed the RTL or the layout.
 The fix of each of L1 to L4 is a test, a proof or a check that was first
-seen to fail on a damaged input, and that of L5 and L6 is a run.
+seen to fail on a damaged input, that of L5 and L6 is a run, and L7 and L8
+changed the hand-off set and the notes.
 
 ==== ====================================================== ======== ================================================= ================================================
 Item Failing case                                           Severity Fix                                               Covered by
@@ -186,6 +187,12 @@ L5   Release 1.0 was signed off at ``13d5e1e`` (run 017),   medium   The release
 L6   The union of the top's DRC draws of runs 017 to 019    low      Seeds 2 to 5 drawn again on the same GDS, and     ``runs/020_drc_windows.txt`` (run 020)
      was not counted, since the list of run 018 was lost.            the windows of all thirteen draws counted:
                                                                      1,751 of 2,079, no violation.
+L7   The hand-off set held the tap-arrival report but not   low      ``make handoff`` adds the H-tree and tap report   the release's ``make signoff``; the gather was
+     the H-tree script, and the port budgets, flat timing            scripts, the specification's budget section and   seen to fail on a log without figures
+     and idle-power figures only in the notes, although              the figures that the flat timing and idle-power
+     the requirements' hand-off list names all of them.              checks printed, and fails on a log without them.
+L8   The integration notes' tables named runs 011, 016      low      The tables name the release run, whose figures    integration notes, sections 2 to 5
+     and 017 and not the release run.                                are the same.
 ==== ====================================================== ======== ================================================= ================================================
 
 6 Checked and sound

@@ -14,7 +14,10 @@ eight copies of the hardened partition ``svt_part``. ``make handoff`` gathers
 the views of each level, once both sign-off runs have passed, into a folder
 of its own under ``build/handoff``. Each folder holds ``COMMIT``, the commit
 that built it with any tracked file that differed from it, and
-``SHA256SUMS``, the checksums of every other file. The top's netlist
+``SHA256SUMS``, the checksums of every other file. Every file of a set is
+made by the ``make signoff`` run that gathers it, at the commit in
+``COMMIT``, and the release record in ``runs/`` gives the run and the
+checksums of the release's set. The top's netlist
 instantiates ``svt_part`` eight times, and each instance takes the
 partition's netlist and parasitics. The following table lists the files of
 the partition's folder, ``svt_part``.
@@ -44,11 +47,22 @@ File                            Content                                         
 ``hati_svt_{func,shift}.sdc``   stand-alone constraints of each mode            hand-off constraints stage
 ``tap_arrival_{slow,fast}.txt`` arrival at each partition tap and at the top's  tap report, one session a corner
                                 leaves, with their spread
+``htree.tcl``                   the script that builds the H-tree               top's H-tree stage
+``tap_report.tcl``              the script that writes the tap report           tap report
+``port_budgets.rst``            partition port budgets, their derivation and    specification, section 11
+                                the flat proof at each placement
 ``placements.txt``              boundary slack of each partition placement      flat timing check
+``flat_timing.txt``             figures of the flat timing check, by mode and   flat timing check
+                                corner
+``idle_power.txt``              figures of the idle-power check                 idle-power check
 ``integration.rst``             these notes                                     repository
 =============================== =============================================== =================================
 
 The corner ``<c>`` is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). The
+two scripts run inside the repository's layout flow, whose common settings
+they read, and are delivered as the record of how the tree was built and
+measured. The text files of the flat timing and idle-power checks hold the
+lines that the checks printed. The
 SPEF files are the extraction of the sign-off run itself, so that the
 delivered set times exactly as signed. The kit has one set of RC rules for
 every corner, so the three SPEF files of a level are equal. Each timing model is written in a
@@ -141,7 +155,7 @@ single-cycle paths. The reset pins are the only asynchronous inputs.
 
 The clock tree of the top (Hati-SVT specification, section 8) gives ``clk``
 an insertion delay of 530.7 ps at the slow corner and 330.8 ps at the fast
-corner in the signed layout (runs 009 and 011).
+corner in the signed layout (flat timing check, run 020).
 
 2.2 Port timing
 ---------------
@@ -262,12 +276,12 @@ inside one level. The kit's scan flip-flop has only an inverted output, and
 a chain of odd length ends in an inverter. Every chain therefore passes its
 data unchanged.
 
-The scan checks of run 011 on the signed layouts gave the figures in the
-following table. The shift simulation ran every chain of the stitched
+The scan checks of run 020, the release run, on the signed layouts gave the
+figures in the following table. The shift simulation ran every chain of the stitched
 netlists of both levels together.
 
 ======================================================= ===============
-Figure                                                  Run 011
+Figure                                                  Run 020
 ======================================================= ===============
 chains                                                  178
 longest chain, in a partition                           347 flip-flops
@@ -367,10 +381,10 @@ figures hold for a chip that feeds the M9 straps in this pattern.
 
 The static IR-drop limit of 3% of the supply is split between the levels,
 because their drops add. The following table gives the split and the drops
-measured in run 011.
+measured in run 020.
 
 ============ ========= ================================================= ===========
-Level        Limit     Measured from                                     Run 011
+Level        Limit     Measured from                                     Run 020
 ============ ========= ================================================= ===========
 ``hati_svt`` 2.0%      the bumps, to the partitions' pins and top cells  1.22%
 ``svt_part`` 1.0%      the partition's M5 pins                           0.11%
@@ -391,7 +405,8 @@ timing and power.
 The flat timing check times both levels together, with every partition
 instance on the partition's netlist and the parasitics of its sign-off run,
 and the top on its own, at SS and FF with 5% OCV. The following table gives
-its figures on the layouts of runs 016 and 017, which are identical, in ps.
+its figures in run 020, the release run, in ps. Runs 016 and 017 gave the
+same figures on the same layouts.
 
 =========== ========= ======= ======= ============ ============ ===========
 Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
@@ -412,7 +427,8 @@ specification, section 11, and in ``placements.txt``.
 The idle-power check runs the workload on the routed netlists of both
 levels and reads power at TT from the activity of two windows, one symbol
 at the full rate and the idle window after traffic stops. The following
-table gives its figures for runs 016 and 017, in mW.
+table gives its figures in run 020, in mW, which equal those of runs 016
+and 017.
 
 =================== ========== ==========
 Figure              Workload   Idle

@@ -583,8 +583,9 @@ in functional mode.
 The flat timing of both levels, with every partition instance on the
 parasitics of the partition's sign-off run and the top on its own, proves
 the budgets at every placement. The following table gives the worst slack
-of the paths through each placement's pins, by mode and corner, in the
-identical layouts of runs 016 and 017.
+of the paths through each placement's pins, by mode and corner, in run
+020, the release run. Runs 016 and 017 gave the same figures on the same
+layouts.
 
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 Placement Func     Func     Func     Func     Shift    Shift    Shift    Shift
