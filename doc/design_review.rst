@@ -187,7 +187,7 @@ L5   Release 1.0 was signed off at ``13d5e1e`` (run 017),   medium   The release
 L6   The union of the top's DRC draws of runs 017 to 019    low      Seeds 2 to 5 drawn again on the same GDS, and     ``runs/020_drc_windows.txt`` (run 020)
      was not counted, since the list of run 018 was lost.            the windows of all thirteen draws counted:
                                                                      1,751 of 2,079, no violation.
-L7   The hand-off set held the tap-arrival report but not   low      ``make handoff`` adds the H-tree and tap report   the release's ``make signoff``; the gather was
+L7   The hand-off set held the tap-arrival report but not   low      ``make handoff`` adds the H-tree and tap report   run 021; the gather was
      the H-tree script, and the port budgets, flat timing            scripts, the specification's budget section and   seen to fail on a log without figures
      and idle-power figures only in the notes, although              the figures that the flat timing and idle-power
      the requirements' hand-off list names all of them.              checks printed, and fails on a log without them.

@@ -155,7 +155,7 @@ single-cycle paths. The reset pins are the only asynchronous inputs.
 
 The clock tree of the top (Hati-SVT specification, section 8) gives ``clk``
 an insertion delay of 530.7 ps at the slow corner and 330.8 ps at the fast
-corner in the signed layout (flat timing check, run 020).
+corner in the signed layout (flat timing check, run 021).
 
 2.2 Port timing
 ---------------
@@ -276,12 +276,12 @@ inside one level. The kit's scan flip-flop has only an inverted output, and
 a chain of odd length ends in an inverter. Every chain therefore passes its
 data unchanged.
 
-The scan checks of run 020, the release run, on the signed layouts gave the
+The scan checks of run 021, the release run, on the signed layouts gave the
 figures in the following table. The shift simulation ran every chain of the stitched
 netlists of both levels together.
 
 ======================================================= ===============
-Figure                                                  Run 020
+Figure                                                  Run 021
 ======================================================= ===============
 chains                                                  178
 longest chain, in a partition                           347 flip-flops
@@ -381,10 +381,10 @@ figures hold for a chip that feeds the M9 straps in this pattern.
 
 The static IR-drop limit of 3% of the supply is split between the levels,
 because their drops add. The following table gives the split and the drops
-measured in run 020.
+measured in run 021.
 
 ============ ========= ================================================= ===========
-Level        Limit     Measured from                                     Run 020
+Level        Limit     Measured from                                     Run 021
 ============ ========= ================================================= ===========
 ``hati_svt`` 2.0%      the bumps, to the partitions' pins and top cells  1.22%
 ``svt_part`` 1.0%      the partition's M5 pins                           0.11%
@@ -405,8 +405,8 @@ timing and power.
 The flat timing check times both levels together, with every partition
 instance on the partition's netlist and the parasitics of its sign-off run,
 and the top on its own, at SS and FF with 5% OCV. The following table gives
-its figures in run 020, the release run, in ps. Runs 016 and 017 gave the
-same figures on the same layouts.
+its figures in run 021, the release run, in ps. Runs 016, 017 and 020 gave
+the same figures on the same layouts.
 
 =========== ========= ======= ======= ============ ============ ===========
 Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
@@ -427,8 +427,8 @@ specification, section 11, and in ``placements.txt``.
 The idle-power check runs the workload on the routed netlists of both
 levels and reads power at TT from the activity of two windows, one symbol
 at the full rate and the idle window after traffic stops. The following
-table gives its figures in run 020, in mW, which equal those of runs 016
-and 017.
+table gives its figures in run 021, in mW, which equal those of runs 016,
+017 and 020.
 
 =================== ========== ==========
 Figure              Workload   Idle

@@ -10,7 +10,7 @@ Hati-SVT release notes
 =============
 
 Release 1.0 is the hardened block ``hati_svt`` in ASAP7 at 1.0 GHz, built
-from commit ``2656ba7``. It contains eight hardened partitions
+from commit ``213329a``. It contains eight hardened partitions
 (``svt_part``) with three SRAMs each around the strip of top logic, and
 meets every limit of the specification at both levels. The following table
 lists what the release holds.
@@ -23,7 +23,10 @@ Testbench and own checks        ``tb/``, ``tests/``, ``formal/``, ``scripts/``
 Constraints of both levels      ``constraints/``
 Layout flow of both levels      ``flow/``, with the tool settings in ``tools/``
 Sign-off configurations         ``signoff/``
-Hand-off set of each level      ``make handoff``, in ``build/handoff``
+Hand-off set of each level      ``make handoff``, in ``build/handoff``: GDS, LEF,
+                                Liberty, netlist, SPEF and SDC, with the H-tree
+                                scripts, tap report, port budgets and the flat
+                                timing and idle-power figures
 Specification and notes         ``doc/``
 Run records                     ``runs/``
 =============================== ====================================================
@@ -31,17 +34,19 @@ Run records                     ``runs/``
 2 Sign-off
 ==========
 
-Run 020 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
+Run 021 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
 ran in a fresh clone of the release commit with an empty build folder. It
 built both levels from RTL to GDS, ran the sign-off of each level with the
 release bars, ran the project's own checks, gathered the hand-off set and
-proved that the delivered constraints time as signed. It took 3 hours 49
+proved that the delivered constraints time as signed. It took 3 hours 45
 minutes on 8 cores, and gave SIGNOFF PASS for the partition (30 checks) and
 the top (31 checks), with every own check passing and nothing open. The
-record of run 020 gives the verdict lines, the notes that the sign-off
-printed and the checksums of the delivered files. Run 017 had signed off
-commit ``13d5e1e`` with the same layouts and figures; run 019 then added
-proofs and changed the testbench's ``random`` case, which run 020 judges.
+record of run 021 gives the verdict lines, the notes that the sign-off
+printed and the checksums of the delivered files. Runs 017 and 020 had
+signed off earlier commits with the same layouts and figures. Run 019 then
+changed the testbench's ``random`` case, and run 021 follows the addition
+of the H-tree scripts, the port budgets and the check figures to the
+hand-off set.
 
 3 Limitations
 =============

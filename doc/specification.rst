@@ -584,8 +584,8 @@ The flat timing of both levels, with every partition instance on the
 parasitics of the partition's sign-off run and the top on its own, proves
 the budgets at every placement. The following table gives the worst slack
 of the paths through each placement's pins, by mode and corner, in run
-020, the release run. Runs 016 and 017 gave the same figures on the same
-layouts.
+021, the release run. Runs 016, 017 and 020 gave the same figures on the
+same layouts.
 
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 Placement Func     Func     Func     Func     Shift    Shift    Shift    Shift

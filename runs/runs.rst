@@ -39,4 +39,6 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 019 both       9c27bf6   function   n/a     n/a      n/a     n/a      0     201,680   019_release_checks
 020 svt_part   2656ba7   sign-off   +0.031  0        +0.010  0        0     19,194    020_release_rebuild
 020 hati_svt   2656ba7   sign-off   +0.052  0        +0.010  0        0     201,680   020_release_rebuild
+021 svt_part   213329a   sign-off   +0.031  0        +0.010  0        0     19,194    021_release_handoff
+021 hati_svt   213329a   sign-off   +0.052  0        +0.010  0        0     201,680   021_release_handoff
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
