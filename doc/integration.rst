@@ -477,9 +477,9 @@ macros stay within these estimates.
 
 The DRC of the merged top GDS is judged on windows of the die. Each run of
 the check takes 416 of the die's 2,079 windows, and the partition's check
-takes 42 of its 210. Thirteen draws of the top, the default draw of the
-release sign-off and seeds 2 to 13 (runs 019 and 020), together judged
-1,751 distinct windows (84.2%) with no violation. The other 328 windows
+takes 42 of its 210. Seventeen draws of the top, the default draw of the
+release sign-off and seeds 2 to 17 (runs 019 to 021), together judged
+1,877 distinct windows (90.3%) with no violation. The other 202 windows
 were not judged. In every window, the markers of 15 rules that the kit's
 stock blocks also break are not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
 ``LIG.S.4-5``.

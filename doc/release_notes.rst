@@ -54,8 +54,8 @@ hand-off set.
 The integration notes (Hati-SVT integration notes, section 6) give the
 known limitations: a group that straddles a resource-unit edge updates only
 its first station pair, the SRAM views are estimates, and the DRC of the
-merged top was judged on 1,751 of its 2,079 windows by thirteen draws
-(runs 019 and 020).
+merged top was judged on 1,877 of its 2,079 windows by seventeen draws
+(runs 019 to 021).
 
 4 Next release
 ==============

@@ -35,7 +35,8 @@ release run in their tables.
 fresh clone of commit ``213329a`` beside the repository's own folder, with
 an empty build folder. It took 3 hours 45 minutes, from 20:27:58 on
 24 December to 00:13:05 UTC on 25 December, and ``make`` exited 0. CI
-(section 5) and DRC draws (section 6) ran beside it on the other cores.
+(section 5) and four DRC draws (section 6) ran beside it on the other
+cores.
 
 The layouts equal those of runs 016, 017 and 020. The partition's
 ``9_fill.def`` and fast timing view and the top's ``13_eco_shift.def``
@@ -191,8 +192,15 @@ Draw        Windows  Stock markers  Violations   Time
 =========== ======== ============== ============ ==========
 seed 14     416      317,012        0            6,726 s
 seed 15     416      317,930        0            6,787 s
+seed 16     416      316,968        0            6,342 s
+seed 17     416      318,318        0            6,544 s
 =========== ======== ============== ============ ==========
 
-``scripts/drc_windows.py`` read the window GDS of the default draw and of
-seeds 2 to 15. The fifteen draws together judged 1,825 of the die's 2,079
-windows (87.8%), with no violation in any.
+``scripts/drc_windows.py --list`` then read the window GDS of run 020's
+default draw and of seeds 2 to 17. The default draw of this run's top
+sign-off gave the marker count of run 020's (317,310) on the same GDS, and
+its windows were not listed again. The seventeen draws together judged
+1,877 of the die's 2,079 windows (90.3%), with no violation in any, up from
+1,751 after thirteen draws. The other 202 windows were not judged.
+``runs/021_drc_windows.txt`` lists the windows and the draws that cover
+each.
