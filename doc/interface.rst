@@ -223,6 +223,12 @@ A group that straddles a resource-unit edge, so that its stations change
 inside the group, updates only the pair fixed by its first tone that names a
 valid station. This is a known limitation of the tracker.
 
+A decoder that keeps to section 2 never sends a group of more than 16 tones
+to a partition, because a position that does not rise restarts the group.
+Each partition also bounds its groups itself: a tone that would be the 17th
+of its open group aborts that group, which is counted, and opens a new one,
+as a restart does (Hati-SVT specification, section 3.1).
+
 5.1 Egress merge
 ----------------
 

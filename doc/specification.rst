@@ -152,8 +152,9 @@ follows.
 1. When both slots of the tone carry the same valid station, slot b is
    cleared and the tone is counted as a conflict.
 2. When the tone has the restart flag, or a local group other than the open
-   group's, the open group is aborted and counted. An aborted group writes
-   nothing back and sends no vector. The tone then opens a new group.
+   group's, or would be the 17th tone of the open group, the open group is
+   aborted and counted. An aborted group writes nothing back and sends no
+   vector. The tone then opens a new group.
 3. The group's station pair is fixed by its first tone in which a slot carries
    a valid station. Slot a takes that tone's slot a (if valid) and slot b its
    slot b (if valid). A slot without a station stays inactive for the group.
@@ -167,6 +168,21 @@ follows.
 
 When the enable is low, the open group is aborted unless its refresh has
 started, and every tone taken from the queue is dropped and counted.
+
+Every tone taken into the open group counts towards its 16 tones, whether it
+is used or left out (rule 4). The 16-tone bound of rule 2 is the partition's
+own, from release 1.1 on. In ``hati_svt`` it never acts: the distributor sets
+the restart flag on a tone whose position is not above that of the previous
+tone of the open group (section 2.2), and positions run from 0 to 15, so no
+group reaches a 17th tone. The partition holds the bound itself because it is
+handed off as a block of its own, and the accumulators of section 4.1 are
+sized for 16 tones. The 17th tone is handled as the restart flag handles a
+tone, rather than being dropped or closing the group, because both of those
+would use a group whose last tone never came: the restart keeps the rule that
+only a tone with ``last`` set closes a group, and an aborted group writes
+nothing back. A run of 32 full-scale tones with ``last`` on the 32nd tone
+therefore ends as an aborted group of 16 tones and a closed group of the last
+16, and no power wraps.
 
 A group reads both stations' ``h`` and ``v`` from the SRAMs once its pair is
 fixed, and writes all three words of each refreshed station back after the
@@ -246,7 +262,7 @@ Step                                                Width
 =================================================== ==========================
 
 The accumulators start at zero when the group opens and cannot overflow over
-16 tones.
+16 tones, the most that a group takes (section 3.1).
 
 4.3 Refresh
 -----------
@@ -644,6 +660,17 @@ backpressure     the workload with long precoder stalls
 sweep            every entry of every partition after reset, queues backed up
 ================ ================================================================
 
+A second testbench (``tb/part/svt_part_tb.sv``) drives ``svt_part`` alone
+with the case ``part_bound``, which the generator writes from the model's
+partition. The case holds normal groups of 16 tones among groups of 17 tones,
+runs of 32 full-scale tones, a 17th tone that is left out or carries the
+restart flag, and later groups of the same stations that read back every
+write-back. The testbench follows the distributor's rules for credits and
+calibration, holds ``vo_ready`` low for long and random stretches, and
+compares every vector, each event count at twelve checkpoints and at the end,
+and the credits. ``make check-part-bench`` runs it in the simulator on the RTL
+and on the RTL of release 1.0, which must fail.
+
 Every run checks the merge bound of the interface specification (section
 5.1) between the two vectors of each refresh, and fails if its case holds
 such pairs and none was checked. The last phase of the random run keeps
@@ -668,9 +695,9 @@ delta and adds at most 16 squares of at most 2^23, as the distributor starts
 a new group on a tone that is not above the previous one. A change to ``z``
 for smaller values is therefore never seen. ``make proof-mutant-8`` proves
 such a mutant equal to the frozen refresh with the power inputs held at 2^14
-or more. Note that the partition alone accepts longer groups, and 32
-full-scale tones wrap its accumulator, so this bound holds only behind the
-distributor.
+or more. From release 1.1 the partition also bounds each group at 16 tones
+(section 3.1), which the partition testbench checks. The formal chain of
+``make formal-mutant-8`` still starts from the distributor's bound.
 
 13 RTL freeze
 =============

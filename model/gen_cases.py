@@ -1275,6 +1275,281 @@ def case_sweep():
 
 
 # ============================================================================
+# Partition alone
+# ============================================================================
+
+# Events of the partition testbench: op in bits 287:280, argument in 279:264,
+# payload in 255:0. A tone carries ti_data in 254:96 and ti_cal in 95:0.
+PART_OP_END = 0x00
+PART_OP_TONE = 0x01
+PART_OP_CONFIG = 0x02
+PART_OP_READY = 0x03
+PART_OP_IDLE = 0x04
+
+# Event counts in the checkpoints and on the first line of the expect file
+PART_COUNTERS = ("tones", "groups", "vectors", "dropped", "conflicts", "aborts", "floors")
+
+# Cycles of a quiet st_busy that make a checkpoint
+PART_QUIET = 8
+
+
+class PartCase:
+    """Tones for one partition, taken by the model's partition directly."""
+
+    def __init__(self, name, rng, partition=0):
+        self.name = name
+        self.rng = rng
+        self.model = svt.SvtModel()
+        self.part = self.model.partitions[partition]
+        self.channels = [random_channel(rng) for _ in range(8)]
+        self.cal = [random_cal(rng) for _ in range(svt.NUM_LOCAL)]
+        self.events = []
+        self.expected = []
+        self.pending = set()
+        self.writes = 0
+        self.writes_read = 0
+
+    def emit(self, op, arg=0, payload=0):
+        if not 0 <= arg < (1 << 16):
+            raise ValueError(f"argument {arg} out of range")
+        self.events.append((op << 280) | (arg << 264) | payload)
+
+    def counter_word(self):
+        word = 0
+        for index, name in enumerate(PART_COUNTERS):
+            value = self.model.counters[name]
+            if value >= (1 << 16):
+                raise ValueError(f"{name} count {value} too large")
+            word |= value << (112 - 16 * index)
+        return word
+
+    # ------------------------------------------------------------------ events
+
+    def config(self, mu, enable=True):
+        self.model.mu = mu
+        self.emit(PART_OP_CONFIG, 0, (mu & 0xFF) | (int(enable) << 8))
+
+    def ready(self, percent, seed=1, hold=0):
+        self.emit(PART_OP_READY, 0, (percent & 0xFF) | ((seed & 0xFFFF_FFFF) << 16)
+                  | ((hold & 0xFFFF_FFFF) << 48))
+
+    def idle(self, quiet=PART_QUIET):
+        self.emit(PART_OP_IDLE, quiet, self.counter_word())
+
+    def tone(self, local, sta_a, sta_b, last=False, restart=False, gap=2,
+             xa=None, xb=None, y=None):
+        rng = self.rng
+        if xa is None:
+            xa = qam16(rng) if sta_a is not None else (0, 0)
+        if xb is None:
+            xb = qam16(rng) if sta_b is not None else (0, 0)
+        if y is None:
+            terms = []
+            if sta_a is not None:
+                terms.append((self.channels[sta_a], xa))
+            if sta_b is not None and sta_b != sta_a:
+                terms.append((self.channels[sta_b], xb))
+            y = receive(rng, terms)
+        cal = self.cal[local] if last else None
+
+        model = self.model
+        model.count("tones")
+        before = [self.entry_state(station, local) for station in range(svt.NUM_STATIONS)]
+        vectors = model.partition_tone(self.part, y, xa, xb, sta_a, sta_b, local, last,
+                                       restart, cal)
+
+        # Write-back of the refreshed entries, read back by a later refresh
+        for station in range(svt.NUM_STATIONS):
+            if self.entry_state(station, local) != before[station]:
+                self.writes += 1
+                if (station, local) in self.pending:
+                    self.writes_read += 1
+                self.pending.add((station, local))
+
+        data = svt.pack_tone(y, xa, xb, sta_a, sta_b, 0, 0) & ((1 << 152) - 1)
+        data |= (local << 152) | (int(last) << 157) | (int(restart) << 158)
+        payload = data << 96
+        if last:
+            payload |= svt.pack_complex(cal, 12)
+        for word in vectors:
+            v12, station, group, age = svt.unpack_vector(word)
+            if group != svt.group_of(self.part.index, local):
+                raise ValueError(f"vector of group {group} from local group {local}")
+            vector = (word & ((1 << 99) - 1)) | (local << 99) | (age << 104)
+            self.expected.append((len(self.events) << 112) | vector)
+        self.emit(PART_OP_TONE, gap, payload)
+
+    def entry_state(self, station, local):
+        entry = self.part.entries[station][local]
+        return (tuple(entry.h), tuple(entry.v), entry.age, entry.valid)
+
+    def group(self, local, sta_a, sta_b, tones=16, last=True, restart=False, gap=2,
+              changes=None, **options):
+        """Tones of one local group, last on the final one unless told."""
+        changes = changes or {}
+        for index in range(tones):
+            stations = changes.get(index, (sta_a, sta_b))
+            self.tone(local, *stations, last=last and index == tones - 1,
+                      restart=restart and index == 0, gap=gap, **options)
+
+    def read_back(self, gap=2):
+        """One refresh of every entry written since its last refresh."""
+        by_local = {}
+        for station, local in sorted(self.pending):
+            by_local.setdefault(local, []).append(station)
+        for local, stations in sorted(by_local.items()):
+            for index in range(0, len(stations), 2):
+                pair = stations[index:index + 2] + [None]
+                self.group(local, pair[0], pair[1], gap=gap)
+
+    # ------------------------------------------------------------------ files
+
+    def save(self, folder):
+        if any(name == "p" for name, _, _ in self.model.stats.overflow):
+            raise ValueError("the model's power accumulator passed 28 bits")
+        self.emit(PART_OP_END)
+        with open(os.path.join(folder, self.name + ".stim"), "w") as stim:
+            stim.write(HEADER)
+            for event in self.events:
+                stim.write(f"{event:072x}\n")
+        with open(os.path.join(folder, self.name + ".expect"), "w") as expect:
+            expect.write(HEADER)
+            expect.write(f"{self.counter_word():032x}\n")
+            for vector in self.expected:
+                expect.write(f"{vector:032x}\n")
+
+
+# ============================================================================
+# part_bound
+# ============================================================================
+
+FULL_SCALE = (-2048, -2048)
+
+# Pairs of the bound runs, each by local group
+BOUND_PAIRS = {3: (1, 4), 5: (2, 6), 7: (0, 3), 9: (5, 7), 11: (6, 0), 12: (3, 1),
+               13: (4, 2), 14: (2, 5), 15: (7, 1), 20: (0, 5)}
+
+# A local group with a zero calibration set, whose refreshes hit the floor
+FLOOR_LOCAL = 31
+
+# Cycles of the precoder stall that fills the output buffer and the queue
+PART_STALL = 1200
+
+
+def case_part_bound():
+    rng = Random(0x5E7_0101)
+    case = PartCase("part_bound", rng, partition=5)
+    case.cal[FLOOR_LOCAL] = [(0, 0)] * 4
+    case.config(mu=0x60)
+
+    # Entries of the bound runs, valid beforehand
+    for local, (sta_a, sta_b) in sorted(BOUND_PAIRS.items()):
+        case.group(local, sta_a, sta_b, gap=rng.between(1, 4))
+    case.idle()
+
+    # Open-group rules inside 16 tones: left-out tones, conflicts, a late
+    # pair, one slot only, and x in a slot without a station
+    case.group(3, 1, 4, changes={4: (6, 4), 11: (1, 2)})
+    case.group(5, 2, 2, changes={3: (2, 6)})
+    case.group(13, 4, 2, changes={6: (4, 4), 7: (4, 4)})
+    case.group(20, None, None, tones=4, last=False)
+    case.group(20, 0, 5, tones=12)
+    case.group(15, 7, None, xb=(900, -700))
+    case.group(11, 6, 0, changes={15: (3, 0)})
+
+    # Restart and other local groups inside 16 tones
+    case.group(9, 5, 7, tones=7, last=False)
+    case.group(9, 5, 7, restart=True)
+    case.group(12, 3, 1, tones=5, last=False)
+    case.group(10, 6, 2)
+    case.group(14, 2, 5, tones=15, last=False)
+    case.group(14, 2, 5, restart=True, gap=1)
+    case.idle()
+
+    # 17 tones of one local group with last on the 17th, one with two tones
+    # left out and one with a conflict among the first 16
+    case.group(3, 1, 4, tones=17)
+    case.group(3, 1, 4)
+    case.group(11, 6, 0, tones=17, changes={2: (6, 3), 9: (2, 0)})
+    case.group(11, 6, 0)
+    case.group(14, 2, 5, tones=17, changes={5: (2, 2)}, gap=1)
+    case.group(14, 2, 5, gap=1)
+    case.idle()
+
+    # 17 tones without a last tone, then a tone of another local group
+    case.group(5, 2, 6, tones=17, last=False)
+    case.group(6, 7, 3)
+    case.group(5, 2, 6)
+    case.idle()
+
+    # 32 full-scale tones, which would wrap a 28-bit power, last on the 32nd
+    case.group(7, 0, 3, tones=32, xa=FULL_SCALE, xb=FULL_SCALE, gap=1)
+    case.group(7, 0, 3)
+    case.group(7, 0, 3, tones=32, xa=FULL_SCALE, xb=FULL_SCALE)
+    case.idle()
+
+    # A 17th tone that the open group would leave out, once with last and
+    # once opening a group of 16
+    case.group(9, 5, 7, tones=16, last=False, changes={12: (6, 7)})
+    case.tone(9, 5, 1, last=True)
+    case.group(9, 5, 7, tones=16, last=False)
+    case.group(9, 5, 1, tones=16)
+    case.group(9, 5, 7)
+    case.idle()
+
+    # A 17th tone with restart, and one of another local group, each counted once
+    case.group(12, 3, 1, tones=16, last=False)
+    case.group(12, 3, 1, restart=True)
+    case.group(13, 4, 2, tones=16, last=False)
+    case.group(15, 7, 1)
+    case.group(13, 4, 2)
+    case.idle()
+
+    # A late pair reaching the 17th tone, whose first tones name no station
+    case.group(20, None, None, tones=6, last=False)
+    case.group(20, 0, 5, tones=11, last=True)
+    case.group(20, 0, 5)
+    case.idle()
+
+    # Floor, and a change of step between groups
+    case.group(FLOOR_LOCAL, 2, 6)
+    case.group(FLOOR_LOCAL, 2, 6)
+    case.idle()
+    case.config(mu=0xA0)
+
+    # Stalled precoder: the output buffer fills, refreshes wait, the queue
+    # fills and credits run out. Single-tone groups meet the rule of one
+    # last tone in the queue.
+    case.ready(0, seed=0x51, hold=PART_STALL)
+    case.group(3, 1, 4, tones=17, gap=1)
+    for local in (21, 22, 21, 22, 23, 21):
+        case.tone(local, 4, 6, last=True, gap=1)
+    case.group(5, 2, 6, gap=1)
+    case.group(7, 0, 3, tones=20, xa=FULL_SCALE, xb=FULL_SCALE, gap=1)
+    case.group(7, 0, 3, gap=1)
+    case.idle()
+
+    # Random stalls over a mix of the runs above
+    case.ready(60, seed=0x52)
+    for _ in range(6):
+        local = rng.choice(sorted(BOUND_PAIRS))
+        sta_a, sta_b = BOUND_PAIRS[local]
+        case.group(local, sta_a, sta_b, tones=rng.choice((16, 17, 18)), gap=rng.between(1, 3))
+        case.group(local, sta_a, sta_b, gap=rng.between(1, 3))
+    case.idle()
+
+    # Every written entry refreshed once more, so its write-back shows
+    case.ready(30, seed=0x53)
+    case.read_back()
+    case.idle()
+    return case
+
+
+PART_CASES = {
+    "part_bound": case_part_bound,
+}
+
+# ============================================================================
 # Main
 # ============================================================================
 
@@ -1297,12 +1572,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "tests", "cases"))
     parser.add_argument("--summary", action="store_true")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(PART_CASES))
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
     for name in options.cases:
-        case = CASES[name]()
+        case = {**CASES, **PART_CASES}[name]()
         case.save(options.out)
         if options.summary:
             model = case.model

@@ -37,6 +37,7 @@ COUNTER_ADDR = {
 }
 
 # Cycles after which a tone or a refresh is taken as settled inside the core
+GROUP_TONES = 16  # the most tones that a partition takes into one group
 SETTLE_TONE = 100
 SETTLE_CLOSE = 150
 SETTLE_PAIR = 30
@@ -359,6 +360,7 @@ class Slot:
 class Group:
     def __init__(self, local, cycle):
         self.local = local
+        self.tones = 0
         self.pair_fixed = False
         self.slots = [None, None]
         self.opened = cycle
@@ -482,13 +484,16 @@ class SvtModel:
             sta_b = None
             self.count("conflicts")
 
-        # Abort and open
-        if part.group is not None and (restart or part.group.local != local):
+        # Abort and open: a restart, another local group, or a tone that
+        # would be the 17th of the open group
+        if part.group is not None and (restart or part.group.local != local
+                                       or part.group.tones == GROUP_TONES):
             part.group = None
             self.count("aborts")
         if part.group is None:
             part.group = Group(local, self.cycle)
         group = part.group
+        group.tones += 1
 
         # Station pair
         stations = (sta_a, sta_b)
