@@ -8,6 +8,7 @@
     "rtl/part_divider.sv",
     "rtl/part_egress.sv",
     "rtl/part_group.sv",
+    "rtl/part_group_bound.sv",
     "rtl/part_isqrt.sv",
     "rtl/part_mac.sv",
     "rtl/part_normalize.sv",

@@ -85,8 +85,25 @@ module part_group
   assign conflict = head_valid_a && head_valid_b && (head_station_a == head_station_b);
   assign slot_b   = head_valid_b && !conflict;
 
-  assign new_group  = !group_open || head_restart || (head_group != local_group);
-  assign abort_open = group_open && (head_restart || (head_group != local_group));
+  // A tone that would be the 17th of the open group restarts it as the
+  // restart flag does (release 1.1)
+  logic restart;
+
+  part_group_bound u_bound (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pop          (pop),
+    .cfg_enable   (cfg_enable),
+    .group_open   (group_open),
+    .head_restart (head_restart),
+    .head_last    (head_last),
+    .head_group   (head_group),
+    .local_group  (local_group),
+    .restart      (restart)
+  );
+
+  assign new_group  = !group_open || restart || (head_group != local_group);
+  assign abort_open = group_open && (restart || (head_group != local_group));
 
   // The first tone that names a station fixes the pair
   assign pair_fixed_now = !(pair_fixed && !new_group) && (head_valid_a || slot_b);

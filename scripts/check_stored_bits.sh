@@ -13,7 +13,7 @@ mkdir -p "$work"
 unread=0-2,15-17,30-32,45-47,60-62,75-77,90-92,105-107
 read_bit=93
 
-rtl_files="svt_pkg.sv part_cmul.sv part_divider.sv part_egress.sv part_group.sv part_isqrt.sv
+rtl_files="svt_pkg.sv part_cmul.sv part_divider.sv part_egress.sv part_group.sv part_group_bound.sv part_isqrt.sv
            part_mac.sv part_normalize.sv part_refresh.sv part_store.sv part_tone_queue.sv
            svt_part.sv svt_sram_256x128.sv svt_sram_256x64.sv svt_clock_gate.sv"
 sources=$(for file in $rtl_files; do printf '%s ' "$rtl_dir/$file"; done)
