@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-part-bench check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -20,6 +20,20 @@ SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc
 RTL_DIR     ?= rtl
 RTL_FILES    = $(RTL_DIR)/svt_pkg.sv $(sort $(wildcard $(RTL_DIR)/part_*.sv)) $(RTL_DIR)/svt_part.sv \
                $(RTL_DIR)/svt_sram_256x128.sv $(RTL_DIR)/svt_sram_256x64.sv $(RTL_DIR)/svt_clock_gate.sv
+
+# Release 1.0. Its partition layout, stages 1 to 9 below, is built from
+# the release commit's RTL, taken from the repository's history; release
+# 1.1 changes that layout by an ECO (flow/eco.mk).
+RELEASE_1_0    := 213329a10e9c
+BASE_RTL_DIR   := build/release-1.0/rtl
+BASE_RTL_NAMES := $(notdir $(shell git ls-tree --name-only $(RELEASE_1_0) rtl/ | grep '/part_'))
+BASE_RTL_FILES  = $(BASE_RTL_DIR)/svt_pkg.sv $(sort $(addprefix $(BASE_RTL_DIR)/,$(BASE_RTL_NAMES))) $(BASE_RTL_DIR)/svt_part.sv \
+                  $(BASE_RTL_DIR)/svt_sram_256x128.sv $(BASE_RTL_DIR)/svt_sram_256x64.sv $(BASE_RTL_DIR)/svt_clock_gate.sv
+
+$(BASE_RTL_DIR)/%.sv:
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_0):rtl/$*.sv > $@.new
+	mv $@.new $@
 
 export DESIGN DESIGN_DIR SDC_FUNC SDC_SHIFT THREADS
 export BUILD_DIR := $(B)
@@ -40,6 +54,8 @@ help:
 	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
 	@echo "make check-merge-bound  egress merge total bound fails on a broken round robin"
 	@echo "make check-stored-bits  unread vector store bits reach no output (mutant 23)"
+	@echo "make check-part-bench   the partition alone against the model, release 1.0 failing"
+	@echo "make eco-part           release 1.1: the ECO on the 1.0 partition, its GDS and views"
 	@echo "make check-equivalence-final  routed partition netlist against the RTL"
 
 # ---------------------------------------------------------------- content stamps
@@ -59,11 +75,11 @@ LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
 
 # ---------------------------------------------------------------- synthesis
 
-INPUTS_synth := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+INPUTS_synth := $(BASE_RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 
 $(B)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(B)/logs
-	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
+	printf '%s\n' $(BASE_RTL_FILES) > $(B)/rtl_files.txt
 	$(SYNTHESIZE) $(DESIGN) $(B) $(SDC_FUNC) $(B)/rtl_files.txt > $(B)/logs/synth.log 2>&1 || { tail -20 $(B)/logs/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(B)/logs/synth.log
 
@@ -105,11 +121,11 @@ route-part:     $(B)/8_route.def
 
 # ---------------------------------------------------------------- equivalence
 
-INPUTS_equivalence := $(B)/5_scan_stitch.v $(B)/synth.v $(RTL_FILES) $(EQUIVALENCE_FILES)
+INPUTS_equivalence := $(B)/5_scan_stitch.v $(B)/synth.v $(BASE_RTL_FILES) $(EQUIVALENCE_FILES)
 
 $(B)/equivalence/passed: $(STAMPS)/equivalence.sha
 	rm -f $@
-	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
+	printf '%s\n' $(BASE_RTL_FILES) > $(B)/rtl_files.txt
 	$(EQUIVALENCE) $(B)/equivalence $(B)/rtl_files.txt $(B)/5_scan_stitch.v $(B)/stages > $(B)/logs/equivalence.log 2>&1 || { tail -20 $(B)/logs/equivalence.log; exit 1; }
 	touch $@
 
@@ -144,14 +160,14 @@ views-part: $(B)/views/$(DESIGN).lef
 # timed on the parasitics that the sign-off run extracted
 SIGNED ?= build/signoff
 HANDOFF_SDC_SESSION = $(PINNED) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl
-INPUTS_handoff_sdc := $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v $(SIGNED)/$(DESIGN)/parasitics/SS.spef flow/handoff_sdc.tcl \
+INPUTS_handoff_sdc := $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v $(SIGNED)/$(DESIGN)/parasitics/SS.spef flow/handoff_sdc.tcl \
                       flow/gate_arcs.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(B)/views/$(DESIGN)_func.sdc: $(STAMPS)/handoff_sdc.sha
-	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(DESIGN)/parasitics/SS.spef \
-	    $(HANDOFF_SDC_SESSION) > $(B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+$(PV)/$(DESIGN)_func.sdc: $(STAMPS)/handoff_sdc.sha
+	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(DESIGN)/parasitics/SS.spef BUILD_DIR=$(ECO_B) \
+	    $(HANDOFF_SDC_SESSION) > $(ECO_B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(ECO_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
 
-$(B)/views/$(DESIGN)_shift.sdc: $(B)/views/$(DESIGN)_func.sdc
+$(PV)/$(DESIGN)_shift.sdc: $(PV)/$(DESIGN)_func.sdc
 
 part: place-part equivalence-part route-part gds-part views-part
 
@@ -165,6 +181,10 @@ clean-part:
 
 include flow/top.mk
 
+# ---------------------------------------------------------------- release 1.1
+
+include flow/eco.mk
+
 # ---------------------------------------------------------------- continuous integration
 
 # The function checks, the partition through global placement with its
@@ -176,7 +196,7 @@ CI_OUT := build/signoff
 ci:
 	signoff run signoff/hati_svt.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ci_function
 	python3 model/test_model.py
-	$(MAKE) check-fourstate check-merge-bound
+	$(MAKE) check-fourstate check-merge-bound check-part-bench
 	$(MAKE) place-part equivalence-part
 	$(MAKE) check-floorplan
 	signoff run signoff/svt_part.toml --early $(B)/5_scan_stitch.def --out $(CI_OUT)/ci_early_part
@@ -201,6 +221,17 @@ check-merge-bound:
 check-stored-bits:
 	scripts/check_stored_bits.sh
 
+# The partition alone against the model, on the RTL and on that of release
+# 1.0, which has no group bound and must fail on its aborts
+PART_BENCH := build/checks/part_bench
+
+check-part-bench: $(BASE_RTL_FILES)
+	@mkdir -p $(PART_BENCH)
+	CPUS=$(CPUS) tools/check_part_bench.sh $(RTL_DIR)
+	! CPUS=$(CPUS) tools/check_part_bench.sh $(BASE_RTL_DIR) > $(PART_BENCH)/release-1.0.log 2>&1
+	grep -rq --include='*.log' 'aborts expected .*, seen' $(PART_BENCH)/release-1.0_rtl
+	@echo "check-part-bench: PASS, and release 1.0 fails on its aborts"
+
 # The power floor that the proof of mutant 8 assumes, from the distributor's
 # group bound through the tone queue to the accumulators
 FORMAL_B := $(CURDIR)/build/formal
@@ -224,10 +255,10 @@ check-floorplan-placed:
 	python3 scripts/check_floorplan.py partition $(B)/6_place_finish.def --stage placed
 
 check-cells:
-	python3 scripts/check_cells.py partition $(B)/9_fill.def
+	python3 scripts/check_cells.py partition $(ECO_B)/$(ECO_STAGE).def
 
 check-scan-part:
-	tools/check_scan.sh partition $(B)/views/svt_part.v $(B)/9_fill.def
+	tools/check_scan.sh partition $(PV)/svt_part.v $(ECO_B)/$(ECO_STAGE).def
 
 check-floorplan-top:
 	python3 scripts/check_floorplan.py top build/hati_svt/5_scan_stitch.def --lef $(PL)
@@ -236,17 +267,18 @@ check-cells-top:
 	python3 scripts/check_cells.py top $(TOP_B)/13_eco_shift.def --lef $(PL)
 
 check-scan-top:
-	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(B)/views/svt_part.v $(B)/9_fill.def $(PL)
+	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(PV)/svt_part.v $(ECO_B)/$(ECO_STAGE).def $(PL)
 
 # The delivered netlist of the routed partition against the RTL. The
 # sign-off's comparison leaves the multipliers' products to random cycles.
 EQUIVALENCE_FINAL := build/checks/equivalence_final
+EQUIVALENCE_STAGES ?= $(B)/stages
 
 check-equivalence-final:
 	mkdir -p $(EQUIVALENCE_FINAL)
 	printf '%s\n' $(RTL_FILES) > $(EQUIVALENCE_FINAL)/rtl_files.txt
 	$(EQUIVALENCE) $(EQUIVALENCE_FINAL)/proof $(EQUIVALENCE_FINAL)/rtl_files.txt \
-	    $${NETLIST:-$(B)/views/svt_part.v} $(B)/stages > $(EQUIVALENCE_FINAL)/proof.log 2>&1 \
+	    $${NETLIST:-$(PV)/svt_part.v} $(EQUIVALENCE_STAGES) > $(EQUIVALENCE_FINAL)/proof.log 2>&1 \
 	    || { tail -5 $(EQUIVALENCE_FINAL)/proof.log; exit 1; }
 	grep -h "Verdict" $(EQUIVALENCE_FINAL)/proof.log | cut -c1-120
 
@@ -256,7 +288,7 @@ check-flat:
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-merge-bound check-stored-bits check-part-bench check-eco-abstract check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures
@@ -283,10 +315,11 @@ pictures:
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) part
+	$(MAKE) part eco-part release-1.0-part
 	status=0; \
 	signoff run signoff/svt_part.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) top || status=1; \
+	$(MAKE) release-1.0-top || status=1; \
 	signoff run signoff/hati_svt.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -303,9 +336,9 @@ signoff:
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 
-PART_HANDOFF = $(B)/$(DESIGN).gds $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN).v \
-               $(foreach corner,slow typical fast,$(B)/views/$(DESIGN)_$(corner).lib) \
-               $(B)/views/$(DESIGN)_func.sdc $(B)/views/$(DESIGN)_shift.sdc
+PART_HANDOFF = $(ECO_B)/$(DESIGN).gds $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v \
+               $(foreach corner,slow typical fast,$(PV)/$(DESIGN)_$(corner).lib) \
+               $(PV)/$(DESIGN)_func.sdc $(PV)/$(DESIGN)_shift.sdc
 TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v \
                $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib) \
                $(TOP_B)/views/$(TOP)_func.sdc $(TOP_B)/views/$(TOP)_shift.sdc \
@@ -317,7 +350,7 @@ TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TO
 FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,build/checks/flat_top/$(mode)_$(corner).log))
 IDLE_LOG  := build/checks/idle_power/power.log
 
-HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(B)/views/$(DESIGN)_$(mode).sdc)
+HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(PV)/$(DESIGN)_$(mode).sdc)
 
 # The top's constraints for hand-off, as the partition's above
 TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v $(SIGNED)/$(TOP)/parasitics/SS.spef \
@@ -352,7 +385,7 @@ endef
 
 sums = cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 
-handoff: gds-part views-part gds-top views-top taps-top $(HANDOFF_SDC)
+handoff: gds-eco views-eco gds-top views-top taps-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	$(call gather,$(DESIGN),$(PART_HANDOFF))
 	cp $(TOP_B)/svt_part.lef $(HANDOFF)/$(DESIGN)/$(DESIGN)_top.lef

@@ -10,7 +10,8 @@ set corner [lindex $corners 0]
 set views  $build_dir/views
 file mkdir $views
 
-read_db $build_dir/9_fill.odb
+set stage [expr {[info exists env(VIEW_STAGE)] ? $env(VIEW_STAGE) : "9_fill"}]
+read_db $build_dir/$stage.odb
 
 # ---------------------------------------------------------------- constraints
 

@@ -7,10 +7,21 @@ design  = "designs/svt_part.json"
 
 # ---------------------------------------------------------------- files
 
+# Release 1.1: the signed 1.0 layout with the group bound added by an ECO,
+# compared with the synthesis of the 1.1 RTL
 [files]
-synth = "build/svt_part/synth.v"
-def   = "build/svt_part/9_fill.def"
-gds   = "build/svt_part/svt_part.gds"
+synth = "build/svt_part_1.1/synth.v"
+def   = "build/svt_part_1.1/10_eco.def"
+gds   = "build/svt_part_1.1/svt_part.gds"
+
+[frozen]
+start  = "build/release-1.0/svt_part.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_group.u_bound.*",
+          "FILLER_209_*", "FILLER_210_*", "FILLER_211_*", "FILLER_212_*", "FILLER_213_*",
+          "FILLER_214_*", "FILLER_215_*", "FILLER_216_*", "FILLER_217_*", "FILLER_218_*",
+          "FILLER_219_*", "FILLER_220_*", "FILLER_221_*"]
+reason = "the unit's four flops join the clock tree, and the fill and decap of rows 209 to 221 give way to its cells and fill the gaps again"
 
 # ---------------------------------------------------------------- modes
 
@@ -104,21 +115,21 @@ needs   = ["build/svt_part/6_place_finish.def"]
 
 [[fault]]
 name    = "cells_slvt_swap"
-build   = "python3 tests/faults/damage_cells.py slvt_swap build/svt_part/9_fill.def"
+build   = "python3 tests/faults/damage_cells.py slvt_swap build/svt_part_1.1/10_eco.def"
 command = "make check-cells"
 says    = "SLVT is"
-needs   = ["build/svt_part/9_fill.def"]
+needs   = ["build/svt_part_1.1/10_eco.def"]
 
 [[fault]]
 name    = "cells_hold_flood"
-build   = "python3 tests/faults/damage_cells.py hold_flood build/svt_part/9_fill.def"
+build   = "python3 tests/faults/damage_cells.py hold_flood build/svt_part_1.1/10_eco.def"
 command = "make check-cells"
 says    = "hold buffers take"
-needs   = ["build/svt_part/9_fill.def"]
+needs   = ["build/svt_part_1.1/10_eco.def"]
 
 [[fault]]
 name    = "scan_cross"
-build   = "python3 tests/faults/scan_cross.py build/svt_part/views/svt_part.v"
+build   = "python3 tests/faults/scan_cross.py build/svt_part_1.1/views/svt_part.v"
 command = "make check-scan-part"
 says    = "mismatched"
-needs   = ["build/svt_part/views/svt_part.v", "build/svt_part/9_fill.def"]
+needs   = ["build/svt_part_1.1/views/svt_part.v", "build/svt_part_1.1/10_eco.def"]
