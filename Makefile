@@ -272,7 +272,7 @@ check-scan-top:
 # The delivered netlist of the routed partition against the RTL. The
 # sign-off's comparison leaves the multipliers' products to random cycles.
 EQUIVALENCE_FINAL := build/checks/equivalence_final
-EQUIVALENCE_STAGES ?= $(B)/stages
+EQUIVALENCE_STAGES ?= $(ECO_B)/stages
 
 check-equivalence-final:
 	mkdir -p $(EQUIVALENCE_FINAL)

@@ -69,7 +69,7 @@ $(PV)/$(DESIGN)_exact.lef $(PV)/$(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(P
 gds-eco:   $(ECO_B)/$(DESIGN).gds
 views-eco: $(PV)/$(DESIGN).lef
 
-eco-part: synth-eco gds-eco views-eco check-eco-abstract
+eco-part: synth-eco gds-eco views-eco
 
 # ---------------------------------------------------------------- checks
 

@@ -17,11 +17,8 @@ gds   = "build/svt_part_1.1/svt_part.gds"
 [frozen]
 start  = "build/release-1.0/svt_part.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_group.u_bound.*",
-          "FILLER_209_*", "FILLER_210_*", "FILLER_211_*", "FILLER_212_*", "FILLER_213_*",
-          "FILLER_214_*", "FILLER_215_*", "FILLER_216_*", "FILLER_217_*", "FILLER_218_*",
-          "FILLER_219_*", "FILLER_220_*", "FILLER_221_*"]
-reason = "the unit's four flops join the clock tree, and the fill and decap of rows 209 to 221 give way to its cells and fill the gaps again"
+except = ["u_group.u_bound.*"]
+reason = "the five flops of the new unit join the clock tree"
 
 # ---------------------------------------------------------------- modes
 

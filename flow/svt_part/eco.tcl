@@ -199,7 +199,8 @@ foreach cell $unit_cells {
     }
     set master_ref [$db findMaster $master]
     if {$master_ref eq "NULL"} { error "ECO: no cell $master" }
-    set inst [add_cell $master_ref $unit_path.$name]
+    # Bus brackets in a name are escaped, as in every other cell of the layout
+    set inst [add_cell $master_ref $unit_path.[string map {[ \\[ ] \\]} $name]]
     dict for {pin net_name} $pins {
         if {[dict exists $port_nets $net_name]} {
             set net [dict get $port_nets $net_name]
