@@ -8,7 +8,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures check-part-bench check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures picture-eco check-part-bench check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
@@ -248,6 +248,24 @@ formal-mutant-8:
 
 .PHONY: formal-mutant-8
 
+# The facts behind the proofs of the group mutants 13 and 103, and the same
+# job on a copy whose pipeline starts a tone without waiting for its h,
+# which must fail
+GROUP_DAMAGED := $(FORMAL_B)/group_mutants_damaged
+
+formal-group-mutants:
+	cd formal && sby -f -d $(FORMAL_B)/group_mutants group_mutants.sby
+	test -e $(FORMAL_B)/group_mutants/PASS
+	mkdir -p $(GROUP_DAMAGED)
+	sed "s/assign start     = tone_valid \&\& !h_busy \&\&/assign start     = tone_valid \&\&/" rtl/part_mac.sv > $(GROUP_DAMAGED)/part_mac.sv
+	! cmp -s rtl/part_mac.sv $(GROUP_DAMAGED)/part_mac.sv
+	sed "s|^../rtl/part_mac.sv$$|$(GROUP_DAMAGED)/part_mac.sv|" formal/group_mutants.sby > $(GROUP_DAMAGED)/job.sby
+	cd formal && ! sby -f -d $(GROUP_DAMAGED)/run $(GROUP_DAMAGED)/job.sby > $(GROUP_DAMAGED)/run.log 2>&1
+	test -e $(GROUP_DAMAGED)/run/FAIL
+	@echo "formal-group-mutants: PASS, and the damaged copy fails"
+
+.PHONY: formal-group-mutants
+
 check-floorplan:
 	python3 scripts/check_floorplan.py partition $(B)/5_scan_stitch.def
 
@@ -295,6 +313,11 @@ checks: check-fourstate check-monitors check-merge-bound check-stored-bits check
 
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(2) PICTURE_DEF=$(1) PICTURE_PNG=$(3) \
           PICTURE_LEFS="$(4)" openroad -no_init -exit flow/picture.tcl > /dev/null
+
+# The partition's ECO cells (yellow) among the cells of release 1.0 (grey)
+picture-eco:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_B)/$(ECO_STAGE).def PICTURE_AREA="18 52 42 68" PICTURE_PNG=doc/svt_part_eco.png \
+	    openroad -gui -no_init -exit flow/picture_eco.tcl > /dev/null
 
 pictures:
 	$(call PICTURE,$(B)/1_floorplan.def,0.12,doc/svt_part_floorplan.png,)
