@@ -6,7 +6,9 @@
 # tools/prove_mutant.sh UNIT CLAIM PATCH WORK_DIR
 #   UNIT   a module of rtl/part_*.sv, part_refresh_bounded, part_refresh_stored
 #          or svt_part
-#   CLAIM  reset (free registers after a reset of rst_n) or paired
+#   CLAIM  reset (free registers after a reset of rst_n), reset_chosen (the
+#          same, with unreset registers chosen after the reset) or paired
+# PROVE_BUDGET sets the wall-clock budget in seconds (900).
 set -euo pipefail
 
 top=$1
@@ -43,6 +45,10 @@ case $claim in
     reset)  claim_keys="mode: reset
 reset: {rst_n: 0}
 reset_cycles: 2" ;;
+    reset_chosen) claim_keys="mode: reset
+reset: {rst_n: 0}
+reset_cycles: 2
+unset_registers: chosen_after_reset" ;;
     paired) claim_keys="registers: paired" ;;
     *)      fail "claim '$claim' is neither reset nor paired" ;;
 esac
@@ -184,7 +190,7 @@ hints: ['in/stages']
 control_rule: off${constant_keys:+
 $constant_keys}
 threads: $threads
-budget_wall_s: 900
+budget_wall_s: ${PROVE_BUDGET:-900}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 trace_vcd: 'difference.vcd'
