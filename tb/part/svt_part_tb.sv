@@ -18,6 +18,8 @@ module svt_part_tb;
   localparam int VECTOR_REPORTS     = 4;
 
   localparam int RESET_CYCLES       = 10;
+  localparam int RESET_QUIET_CYCLES = 16;
+  localparam logic [7:0] RESET_MU   = 8'h5a;
   localparam int ENABLE_CYCLES      = 4;
   localparam int END_QUIET_CYCLES   = 16;
   localparam int END_DRAIN_CYCLES   = 200;
@@ -397,6 +399,28 @@ module svt_part_tb;
       fail($sformatf("%s: %0d credits back, expected %0d", what, credits, QUEUE_DEPTH));
   endtask
 
+  // Every output but vo_data must stay low after reset until the partition
+  // is given a tone or a flush
+  task automatic check_reset_quiet();
+    string high;
+    for (int i = 0; i < RESET_QUIET_CYCLES; i++) begin
+      @(negedge clk);
+      #(quarter_ns);
+      high = "";
+      if (st_busy !== 1'b0)         high = {high, " st_busy"};
+      if (st_group !== 1'b0)        high = {high, " st_group"};
+      if (st_err_drop !== 1'b0)     high = {high, " st_err_drop"};
+      if (st_err_conflict !== 1'b0) high = {high, " st_err_conflict"};
+      if (st_err_abort !== 1'b0)    high = {high, " st_err_abort"};
+      if (st_err_floor !== 1'b0)    high = {high, " st_err_floor"};
+      if (vo_valid !== 1'b0)        high = {high, " vo_valid"};
+      if (ti_credit !== 1'b0)       high = {high, " ti_credit"};
+      if (high != "")
+        fail($sformatf("after reset, with no tone or flush given:%s not low", high));
+      at_drive();
+    end
+  endtask
+
   // ==========================================================================
   // Stimulus
   // ==========================================================================
@@ -432,6 +456,8 @@ module svt_part_tb;
     logic [7:0]   op;
     logic [15:0]  arg;
     logic [255:0] payload;
+    logic [191:0] noise;
+    logic [31:0]  noise_state;
 
     rst_n            = 1'b0;
     ti_valid         = 1'b0;
@@ -486,12 +512,37 @@ module svt_part_tb;
                       expect_vectors));
     $display("svt_part_tb: %s, %0d vectors expected", stim_file, expect_vectors);
 
-    // reset
-    repeat (RESET_CYCLES)
+    // Reset with a flush of every station requested and a new tone offered
+    // on every edge, the last one included, so that a register that misses
+    // its reset shows up after release.
+    cfg_enable     = 1'b1;
+    cfg_mu         = RESET_MU;
+    cfg_flush      = 1'b1;
+    cfg_flush_mask = 8'hff;
+    ti_valid       = 1'b1;
+    noise_state    = 32'h2545_f491;
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      for (int w = 0; w < 6; w++) begin
+        noise_state         = next_random(noise_state);
+        noise[32 * w +: 32] = noise_state;
+      end
+      ti_data           = noise[TI_WIDTH-1:0];
+      ti_data[LAST_BIT] = i[0];
+      ti_cal            = noise[191 -: CAL_WIDTH];
       at_drive();
-    rst_n   = 1'b1;
-    running = 1'b1;
-    at_drive();
+    end
+
+    // release, then stay quiet
+    rst_n          = 1'b1;
+    running        = 1'b1;
+    ti_valid       = 1'b0;
+    ti_data        = '0;
+    ti_cal         = '0;
+    cfg_enable     = 1'b0;
+    cfg_mu         = 8'd0;
+    cfg_flush      = 1'b0;
+    cfg_flush_mask = 8'd0;
+    check_reset_quiet();
 
     for (event_index = 0; event_index < STIM_DEPTH; event_index++) begin
       entry   = stim_mem[event_index];
