@@ -222,7 +222,8 @@ check-stored-bits:
 	scripts/check_stored_bits.sh
 
 # The partition alone against the model, on the RTL and on that of release
-# 1.0, which has no group bound and must fail on its aborts
+# 1.0, which has no group bound and must fail on its aborts, and on the
+# survivor 108 of the top's mutant draw, whose group count goes astray
 PART_BENCH := build/checks/part_bench
 
 check-part-bench: $(BASE_RTL_FILES)
@@ -230,7 +231,11 @@ check-part-bench: $(BASE_RTL_FILES)
 	CPUS=$(CPUS) tools/check_part_bench.sh $(RTL_DIR)
 	! CPUS=$(CPUS) tools/check_part_bench.sh $(BASE_RTL_DIR) > $(PART_BENCH)/release-1.0.log 2>&1
 	grep -rq --include='*.log' 'aborts expected .*, seen' $(PART_BENCH)/release-1.0_rtl
-	@echo "check-part-bench: PASS, and release 1.0 fails on its aborts"
+	rm -rf $(PART_BENCH)/mutant_top_108 && mkdir -p $(PART_BENCH)/mutant_top_108
+	cp -r rtl $(PART_BENCH)/mutant_top_108/
+	patch -d $(PART_BENCH)/mutant_top_108 -p1 < tests/cases/mutant_top_108.patch > /dev/null
+	! CPUS=$(CPUS) tools/check_part_bench.sh $(PART_BENCH)/mutant_top_108/rtl > $(PART_BENCH)/mutant_top_108.log 2>&1
+	@echo "check-part-bench: PASS, and release 1.0 and top mutant 108 fail"
 
 # The power floor that the proof of mutant 8 assumes, from the distributor's
 # group bound through the tone queue to the accumulators
