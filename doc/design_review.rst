@@ -193,6 +193,13 @@ L7   The hand-off set held the tap-arrival report but not   low      ``make hand
      the requirements' hand-off list names all of them.              checks printed, and fails on a log without them.
 L8   The integration notes' tables named runs 011, 016      low      The tables name the release run, whose figures    integration notes, sections 2 to 5
      and 017 and not the release run.                                are the same.
+L9   ``svt_part`` alone accepted a group of more than 16    medium   Specification section 3.1: a 17th tone restarts   ``make check-part-bench`` (run 022), which
+     tones, and 32 full-scale tones wrapped its power                the open group as the restart flag does. New      passes on the 1.1 RTL and fails on the 1.0
+     accumulator. Only the top's distributor bounded a               unit ``part_group_bound``, added to the signed    RTL; the group mutant draw and its proofs
+     group (integration notes of release 1.0, section                1.0 layout by an ECO (release 1.1).               (run 022); release run 023
+     6.4). The partition testbench fails on the 1.0 RTL
+     with 6 aborts where 22 are due and 73 of 149
+     vectors wrong.
 ==== ====================================================== ======== ================================================= ================================================
 
 6 Checked and sound

@@ -100,6 +100,28 @@ stub the obstructions are the drawn metal of the abstract written without
 merging. Elsewhere the merged obstructions stand unchanged. A chip that
 places ``hati_svt`` needs neither partition abstract.
 
+Release 1.1 changes the partition by one ECO on its signed 1.0 layout, which
+adds the group bound of the Hati-SVT specification (section 3.1). The new
+unit's 33 cells, the 15 inverters that join it to the registers of the
+layout and one inverter in its scan chain stand beside the group logic, and
+its five flip-flops join the scan chain and the clock leaf of that logic.
+No other cell moved. The die, the pins and
+their order are those of release 1.0, and the top keeps its 1.0 layout,
+which was built with the 1.0 abstract. The ECO's wires change the
+abstract's obstructions inside the partition only, on M1 to M5 within
+x = 26.4 to 33.2 um and y = 54.2 to 83.1 um. ``make check-eco-abstract``
+finds no wire of the top within 0.2 um of a new shape at any of the eight
+placements. ``svt_part.lef`` is the abstract of release 1.1 as its views
+stage wrote it, and ``svt_part_top.lef`` is still made from the abstracts of
+release 1.0, with which the top was laid out.
+
+The partition bounds each of its groups at 16 tones on its own. A tone that
+would be the 17th of the open group aborts that group, which is counted,
+and opens a new group, as a tone with the restart flag does. Every tone
+taken into the group counts, whether it is used or left out. Behind the
+distributor of ``hati_svt`` the bound never acts, and a design that drives
+``svt_part`` without it needs no bound of its own.
+
 The following figures rest on estimates. The SRAMs are the kit's
 ``fakeram`` macros, with a typical timing view only and no drawn layout
 (section 4.4), so every path through an SRAM is an estimate, and the IR
@@ -273,8 +295,9 @@ Chains ``20p`` to ``20p + 19`` run through partition ``u_part<p>`` (p = 0
 to 7), and chains 160 to 177 through the top's own registers, which are
 stitched in the layout. A chain holds at most 400 flip-flops and stays
 inside one level. The kit's scan flip-flop has only an inverted output, and
-a chain of odd length ends in an inverter. Every chain therefore passes its
-data unchanged.
+a chain of odd length ends in an inverter. The five flip-flops that the ECO
+of release 1.1 added to one chain of each partition are followed by an
+inverter of their own. Every chain therefore passes its data unchanged.
 
 The scan checks of run 021, the release run, on the signed layouts gave the
 figures in the following table. The shift simulation ran every chain of the stitched
@@ -483,13 +506,3 @@ release sign-off and seeds 2 to 17 (runs 019 to 021), together judged
 were not judged. In every window, the markers of 15 rules that the kit's
 stock blocks also break are not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
 ``LIG.S.4-5``.
-
-6.4 Groups of more than 16 tones
---------------------------------
-
-The partition on its own accepts a group of more than 16 tones, and 32
-full-scale tones wrap its power accumulator. In ``hati_svt`` the
-distributor sets the restart flag on a tone whose position is not above
-that of the previous tone of the open group in its partition, which bounds
-every group at 16 tones. A design that drives ``svt_part`` without this
-distributor must bound its groups in the same way.
