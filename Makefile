@@ -14,6 +14,12 @@ include tools/tools.mk
 DESIGN      := svt_part
 B           ?= build/$(DESIGN)
 STAMPS      := $(B)/stamps
+
+# Release 1.1 of the partition (flow/eco.mk): its folder, last layout stage
+# and views, set here because rules below name them
+ECO_B       := build/svt_part_1.1
+ECO_STAGE   := 10_eco
+PV          := $(ECO_B)/views
 DESIGN_DIR  := flow/$(DESIGN)
 SDC_FUNC    := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc

@@ -4,10 +4,8 @@
 
 .PHONY: synth-eco unit-eco eco-part gds-eco views-eco release-1.0-part release-1.0-top check-release-1.0 check-eco-abstract
 
-ECO_B       := build/svt_part_1.1
+# ECO_B, ECO_STAGE and PV are set in the Makefile.
 ECO_UNIT    := part_group_bound
-ECO_STAGE   := 10_eco
-PV          := $(ECO_B)/views
 
 # Release 1.0 as signed (run 021): the layouts that release 1.1 starts from
 RELEASE_1_0_PART := 64fb9d9bf79fea2cee655402fba7312a3263a0392b65f147e86a08c705277071
