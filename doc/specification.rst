@@ -600,26 +600,32 @@ The flat timing of both levels, with every partition instance on the
 parasitics of the partition's sign-off run and the top on its own, proves
 the budgets at every placement. The following table gives the worst slack
 of the paths through each placement's pins, by mode and corner, in run
-021, the release run. Runs 016, 017 and 020 gave the same figures on the
-same layouts.
+023, the release run of release 1.1.
 
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 Placement Func     Func     Func     Func     Shift    Shift    Shift    Shift
           setup SS hold SS  setup FF hold FF  setup SS hold SS  setup FF hold FF
 ========= ======== ======== ======== ======== ======== ======== ======== ========
-u_part0   88.7     62.5     482.3    33.8     4460.4   61.0     4702.0   33.0
-u_part1   98.7     62.3     510.2    26.9     4455.0   60.7     4698.6   26.0
-u_part2   161.9    69.9     540.3    32.4     4466.0   68.3     4707.7   31.6
-u_part3   131.3    55.9     504.6    28.7     4443.7   54.3     4714.0   27.8
-u_part4   89.1     64.7     485.3    29.6     4415.4   63.1     4679.9   28.8
-u_part5   112.1    56.8     531.5    26.4     4434.3   55.2     4685.1   25.5
-u_part6   155.8    67.0     536.4    31.4     4407.6   65.4     4677.1   30.5
-u_part7   128.3    58.3     507.6    26.5     4455.0   56.7     4703.6   25.7
+u_part0   69.7     62.4     476.6    33.8     4461.0   61.6     4709.0   32.8
+u_part1   98.7     62.1     510.2    26.9     4455.7   61.4     4710.1   25.9
+u_part2   161.9    69.8     540.3    32.4     4466.6   69.0     4700.7   31.4
+u_part3   91.9     55.7     495.9    28.7     4450.9   55.0     4695.9   27.7
+u_part4   72.8     64.6     479.4    29.7     4416.1   63.8     4686.9   28.6
+u_part5   112.1    56.6     531.5    26.4     4434.9   55.9     4709.1   25.3
+u_part6   155.8    66.8     536.4    31.4     4408.2   66.1     4670.1   30.4
+u_part7   94.3     58.1     498.4    26.6     4474.3   57.4     4692.2   25.5
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 
 Every figure is in ps and positive. The worst boundary setup at SS is
-88.7 ps (``u_part0``) and the worst boundary hold at FF 26.4 ps in
-functional mode and 25.5 ps in shift mode (``u_part5``).
+69.7 ps (``u_part0``) and the worst boundary hold at FF 26.4 ps in
+functional mode and 25.3 ps in shift mode (``u_part5``). Against release 1.0
+(run 021) the functional setup at SS fell at four placements, by up to
+39.4 ps at ``u_part3``, and the setup figures at FF and in shift mode moved
+by up to 24.0 ps either way. The hold figures moved by 1.0 ps or less. The
+paths behind the changes were not traced. The ECO added one path from a
+pin, from ``rst_n`` through the reset of the new group bound unit, whose
+slack at SS in the layout tool's own timing of the partition is 40.6 ps
+against the budget of the pin.
 
 12 Verification
 ===============
