@@ -177,7 +177,7 @@ single-cycle paths. The reset pins are the only asynchronous inputs.
 
 The clock tree of the top (Hati-SVT specification, section 8) gives ``clk``
 an insertion delay of 530.7 ps at the slow corner and 330.8 ps at the fast
-corner in the signed layout (flat timing check, run 021).
+corner in the signed layout (flat timing check, runs 021 and 023).
 
 2.2 Port timing
 ---------------
@@ -299,21 +299,21 @@ a chain of odd length ends in an inverter. The five flip-flops that the ECO
 of release 1.1 added to one chain of each partition are followed by an
 inverter of their own. Every chain therefore passes its data unchanged.
 
-The scan checks of run 021, the release run, on the signed layouts gave the
-figures in the following table. The shift simulation ran every chain of the stitched
-netlists of both levels together.
+The scan checks of run 023, the release run of release 1.1, on the signed
+layouts gave the figures in the following table. The shift simulation ran
+every chain of the stitched netlists of both levels together.
 
 ======================================================= ===============
-Figure                                                  Run 021
+Figure                                                  Run 023
 ======================================================= ===============
 chains                                                  178
-longest chain, in a partition                           347 flip-flops
+longest chain, in a partition                           351 flip-flops
 longest chain of the top                                343 flip-flops
-bits compared at ``scan_out`` in the shift simulation   68,160
+bits compared at ``scan_out`` in the shift simulation   69,544
 mismatches                                              0
 ======================================================= ===============
 
-A full load therefore takes 347 shift cycles, or 3.47 us at the shift
+A full load therefore takes 351 shift cycles, or 3.51 us at the shift
 period of 10 ns.
 
 4 Physical
@@ -404,10 +404,10 @@ figures hold for a chip that feeds the M9 straps in this pattern.
 
 The static IR-drop limit of 3% of the supply is split between the levels,
 because their drops add. The following table gives the split and the drops
-measured in run 021.
+measured in run 023, the same as in run 021.
 
 ============ ========= ================================================= ===========
-Level        Limit     Measured from                                     Run 021
+Level        Limit     Measured from                                     Run 023
 ============ ========= ================================================= ===========
 ``hati_svt`` 2.0%      the bumps, to the partitions' pins and top cells  1.22%
 ``svt_part`` 1.0%      the partition's M5 pins                           0.11%
@@ -428,8 +428,8 @@ timing and power.
 The flat timing check times both levels together, with every partition
 instance on the partition's netlist and the parasitics of its sign-off run,
 and the top on its own, at SS and FF with 5% OCV. The following table gives
-its figures in run 021, the release run, in ps. Runs 016, 017 and 020 gave
-the same figures on the same layouts.
+its figures in run 023, the release run of release 1.1, in ps. They equal
+those of run 021, release 1.0.
 
 =========== ========= ======= ======= ============ ============ ===========
 Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
@@ -450,16 +450,17 @@ specification, section 11, and in ``placements.txt``.
 The idle-power check runs the workload on the routed netlists of both
 levels and reads power at TT from the activity of two windows, one symbol
 at the full rate and the idle window after traffic stops. The following
-table gives its figures in run 021, in mW, which equal those of runs 016,
-017 and 020.
+table gives its figures in run 023, in mW. Against run 021 the workload's
+total rose from 78.343 to 78.367 mW and the idle total from 4.865 to
+4.866 mW, with the new cells of the partition.
 
 =================== ========== ==========
 Figure              Workload   Idle
 =================== ========== ==========
-total               78.343     4.865
+total               78.367     4.866
 SRAMs               21.255     3.094
-standard cells      57.088     1.772
-clock network       10.094     0.526
+standard cells      57.112     1.772
+clock network       10.097     0.526
 =================== ========== ==========
 
 Idle standard-cell power is 3.10% of that of the workload, against the

@@ -6,7 +6,57 @@
 Hati-SVT release notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 bounds each group of the partition at 16 tones in the partition
+itself (Hati-SVT specification, section 3.1). A tone that would be the 17th
+of the open group aborts it and opens a new group, as the restart flag does.
+Before, only the top's distributor bounded a group, and ``svt_part`` used
+alone accepted longer groups whose power could wrap. Behind the distributor
+the bound never acts, so the top behaves as in release 1.0.
+
+The change was made as a late functional ECO on the signed partition of
+release 1.0. One new unit (``part_group_bound``, 33 cells with five
+flip-flops) and 16 inverters were added beside the group logic of the
+routed layout. No cell of release 1.0 moved, was removed or changed size,
+75 nets were routed again, and the die, pins and pin order are unchanged.
+The top keeps its own layout of release 1.0 byte for byte and takes the
+partition's new GDS and views. The following table lists what changed
+against release 1.0.
+
+=============================== ====================================================
+Item                            Change
+=============================== ====================================================
+Specification, interface        section 3.1 rule 2 and its reason, section 12
+Model                           group tone count
+RTL                             ``part_group_bound``, instantiated in ``part_group``
+Testbench                       partition testbench with case ``part_bound``
+Partition layout                ECO stage ``10_eco`` on the 1.0 database
+Partition views                 GDS, abstracts, timing models, netlist, SPEF and SDC
+                                written again from the ECO layout
+Top                             GDS merged with the new partition, views and tap
+                                reports written with the new partition views
+=============================== ====================================================
+
+The ECO's figures from the sign-off's frozen check are 49 cells added and
+none removed, resized or moved, with 75 nets routed again. The partition's
+setup (+30.7 ps), hold (+9.7 ps) and IR drop (0.11%) are those of release
+1.0, and its power on the workload rose from 19.14 to 19.15 mW. Run 022
+records the ECO and its checks.
+
+Run 023 ran ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of
+commit ``199f4b5`` with an empty build folder, in 3 hours 26 minutes on 8
+cores. Both levels gave SIGNOFF PASS under the release bars (31 checks
+each), the rebuilt layouts of release 1.0 matched their signed checksums,
+and every own check passed. Its ``make handoff`` failed on a Makefile rule
+that was read before the folder it names was set. After the fix (commit
+``710b1a1``) the hand-off set was gathered and checked in the same build
+folder. A whole ``make signoff`` from a fresh clone of the fixed commit is
+still to run. The record of run 023 names the delivered files that differ
+from release 1.0 and gives their checksums.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the hardened block ``hati_svt`` in ASAP7 at 1.0 GHz, built
@@ -31,8 +81,8 @@ Specification and notes         ``doc/``
 Run records                     ``runs/``
 =============================== ====================================================
 
-2 Sign-off
-==========
+2.1 Sign-off
+------------
 
 Run 021 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
 ran in a fresh clone of the release commit with an empty build folder. It
@@ -55,7 +105,11 @@ The integration notes (Hati-SVT integration notes, section 6) give the
 known limitations: a group that straddles a resource-unit edge updates only
 its first station pair, the SRAM views are estimates, and the DRC of the
 merged top was judged on 1,877 of its 2,079 windows by seventeen draws
-(runs 019 to 021).
+(runs 019 to 021) on release 1.0. In release 1.1 the partition's own DRC
+judged 151 of its 210 windows, every window of the ECO's area among them,
+over sixteen draws (run 022), and the top's DRC ran on its default draw of
+416 windows (run 023). The README lists the limitations that release 1.1
+adds.
 
 4 Next release
 ==============
@@ -69,8 +123,6 @@ The following items could be taken up next:
   reads, so that its shift-mode hold repair sees the gated registers
 * the partition's timing models characterized on the sign-off's
   extraction, which would remove the setup pessimism of the views stage
-* a bound on the group length inside the partition, which today relies on
-  the distributor
 * an equivalence proof of the routed netlists in shift mode, and of the
   top's netlist as a whole
 * the strip tone link proved with the partitions' hookup and the reset

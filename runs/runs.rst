@@ -41,4 +41,7 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 020 hati_svt   2656ba7   sign-off   +0.052  0        +0.010  0        0     201,680   020_release_rebuild
 021 svt_part   213329a   sign-off   +0.031  0        +0.010  0        0     19,194    021_release_handoff
 021 hati_svt   213329a   sign-off   +0.052  0        +0.010  0        0     201,680   021_release_handoff
+022 svt_part   199f4b5   ECO        +0.031  0        +0.010  0        0     19,194    022_partition_eco
+023 svt_part   199f4b5   sign-off   +0.031  0        +0.010  0        0     19,194    023_release_1_1
+023 hati_svt   199f4b5   sign-off   +0.052  0        +0.010  0        0     201,680   023_release_1_1
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
