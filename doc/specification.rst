@@ -671,7 +671,9 @@ with the case ``part_bound``, which the generator writes from the model's
 partition. The case holds normal groups of 16 tones among groups of 17 tones,
 runs of 32 full-scale tones, a 17th tone that is left out or carries the
 restart flag, and later groups of the same stations that read back every
-write-back. The testbench follows the distributor's rules for credits and
+write-back. The testbench drives every input through its reset and
+requires every status output, ``vo_valid`` and ``ti_credit`` to stay low for
+16 cycles after it. It follows the distributor's rules for credits and
 calibration, holds ``vo_ready`` low for long and random stretches, and
 compares every vector, each event count at twelve checkpoints and at the end,
 and the credits. ``make check-part-bench`` runs it in the simulator on the RTL
