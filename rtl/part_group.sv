@@ -86,7 +86,7 @@ module part_group
   assign slot_b   = head_valid_b && !conflict;
 
   // A tone that would be the 17th of the open group restarts it as the
-  // restart flag does (release 1.1)
+  // restart flag does
   logic restart;
 
   part_group_bound u_bound (

@@ -96,12 +96,13 @@ module part_store
       entry_valid <= (entry_valid | write_set) & ~flush_clear;
   end
 
-  // Each slot looks up its own address, so the pair decision only enables
+  // Both slots take their valid bits in the cycle of the pair decision,
+  // before a flush of that cycle clears them, as the flush marks are taken
   always_ff @(posedge clk) begin
-    if (fix_pair)
+    if (fix_pair) begin
       entry_valid_a <= entry_valid[{fix_station_a, fix_local_group}];
-    if (read_b)
-      entry_valid_b <= entry_valid[{station_b, local_group}];
+      entry_valid_b <= entry_valid[{fix_station_b, fix_local_group}];
+    end
   end
 
   // Invalid entries read as zero

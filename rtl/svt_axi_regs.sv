@@ -359,12 +359,17 @@ module svt_axi_regs (
     endcase
   end
 
+  // While the core is in reset only STATUS carries a one, its reset bit;
+  // every other core-domain address reads as zero.
+  logic [31:0] core_reset_word;
+  assign core_reset_word = (read_address == ADDR_STATUS) ? {30'd0, 2'b10} : 32'd0;
+
   // Free-running clock, so a read reaches the copy while the core is idle
   always_ff @(posedge clk) begin
     if (!axi_reset_n) begin
       core_snapshot <= '0;
     end else if (read_pending && axi_falling) begin
-      core_snapshot <= core_rst_n ? core_word : {30'd0, 2'b10};
+      core_snapshot <= core_rst_n ? core_word : core_reset_word;
     end
   end
 
