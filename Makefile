@@ -8,38 +8,19 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: ci signoff checks pictures picture-eco check-part-bench check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
+.PHONY: ci signoff checks pictures check-part-bench check-fourstate check-monitors check-merge-bound check-stored-bits check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power handoff help synth-part floorplan-part place-part equivalence-part finish-part cts-part route-part \
         gds-part views-part part signoff-part clean-part tool-versions FORCE
 
 DESIGN      := svt_part
 B           ?= build/$(DESIGN)
 STAMPS      := $(B)/stamps
-
-# Release 1.1 of the partition (flow/eco.mk): its folder, last layout stage
-# and views, set here because rules below name them
-ECO_B       := build/svt_part_1.1
-ECO_STAGE   := 10_eco
-PV          := $(ECO_B)/views
+PV          := $(B)/views
 DESIGN_DIR  := flow/$(DESIGN)
 SDC_FUNC    := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT   := constraints/$(DESIGN)_shift.sdc
 RTL_DIR     ?= rtl
 RTL_FILES    = $(RTL_DIR)/svt_pkg.sv $(sort $(wildcard $(RTL_DIR)/part_*.sv)) $(RTL_DIR)/svt_part.sv \
                $(RTL_DIR)/svt_sram_256x128.sv $(RTL_DIR)/svt_sram_256x64.sv $(RTL_DIR)/svt_clock_gate.sv
-
-# Release 1.0. Its partition layout, stages 1 to 9 below, is built from
-# the release commit's RTL, taken from the repository's history; release
-# 1.1 changes that layout by an ECO (flow/eco.mk).
-RELEASE_1_0    := 213329a10e9c
-BASE_RTL_DIR   := build/release-1.0/rtl
-BASE_RTL_NAMES := $(notdir $(shell git ls-tree --name-only $(RELEASE_1_0) rtl/ | grep '/part_'))
-BASE_RTL_FILES  = $(BASE_RTL_DIR)/svt_pkg.sv $(sort $(addprefix $(BASE_RTL_DIR)/,$(BASE_RTL_NAMES))) $(BASE_RTL_DIR)/svt_part.sv \
-                  $(BASE_RTL_DIR)/svt_sram_256x128.sv $(BASE_RTL_DIR)/svt_sram_256x64.sv $(BASE_RTL_DIR)/svt_clock_gate.sv
-
-$(BASE_RTL_DIR)/%.sv:
-	@mkdir -p $(@D)
-	git show $(RELEASE_1_0):rtl/$*.sv > $@.new
-	mv $@.new $@
 
 export DESIGN DESIGN_DIR SDC_FUNC SDC_SHIFT THREADS
 export BUILD_DIR := $(B)
@@ -60,8 +41,7 @@ help:
 	@echo "make check-monitors     gate closing and normalizer monitors in the testbench runs"
 	@echo "make check-merge-bound  egress merge total bound fails on a broken round robin"
 	@echo "make check-stored-bits  unread vector store bits reach no output (mutant 23)"
-	@echo "make check-part-bench   the partition alone against the model, release 1.0 failing"
-	@echo "make eco-part           release 1.1: the ECO on the 1.0 partition, its GDS and views"
+	@echo "make check-part-bench   the partition alone against the model, damaged copies failing"
 	@echo "make check-equivalence-final  routed partition netlist against the RTL"
 
 # ---------------------------------------------------------------- content stamps
@@ -81,11 +61,11 @@ LAYOUT_COMMON := flow/setup.tcl $(SDC_FUNC)
 
 # ---------------------------------------------------------------- synthesis
 
-INPUTS_synth := $(BASE_RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+INPUTS_synth := $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
 
 $(B)/synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(B)/logs
-	printf '%s\n' $(BASE_RTL_FILES) > $(B)/rtl_files.txt
+	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
 	$(SYNTHESIZE) $(DESIGN) $(B) $(SDC_FUNC) $(B)/rtl_files.txt > $(B)/logs/synth.log 2>&1 || { tail -20 $(B)/logs/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(B)/logs/synth.log
 
@@ -127,11 +107,11 @@ route-part:     $(B)/8_route.def
 
 # ---------------------------------------------------------------- equivalence
 
-INPUTS_equivalence := $(B)/5_scan_stitch.v $(B)/synth.v $(BASE_RTL_FILES) $(EQUIVALENCE_FILES)
+INPUTS_equivalence := $(B)/5_scan_stitch.v $(B)/synth.v $(RTL_FILES) $(EQUIVALENCE_FILES)
 
 $(B)/equivalence/passed: $(STAMPS)/equivalence.sha
 	rm -f $@
-	printf '%s\n' $(BASE_RTL_FILES) > $(B)/rtl_files.txt
+	printf '%s\n' $(RTL_FILES) > $(B)/rtl_files.txt
 	$(EQUIVALENCE) $(B)/equivalence $(B)/rtl_files.txt $(B)/5_scan_stitch.v $(B)/stages > $(B)/logs/equivalence.log 2>&1 || { tail -20 $(B)/logs/equivalence.log; exit 1; }
 	touch $@
 
@@ -161,19 +141,31 @@ $(B)/views/$(DESIGN)_exact.lef: $(B)/views/$(DESIGN).lef
 
 views-part: $(B)/views/$(DESIGN).lef
 
-# Stand-alone constraints of each mode for hand-off, one session a mode:
-# the port budgets as numbers from the clock arrival of the signed layout,
-# timed on the parasitics that the sign-off run extracted
+# Stand-alone constraints of each mode and corner for hand-off, one
+# session each: the port budgets as numbers from the clock arrival of the
+# signed layout at that corner, timed on the parasitics that the sign-off
+# run extracted there
 SIGNED ?= build/signoff
+HANDOFF_CORNERS := slow:SS typical:TT fast:FF
+HANDOFF_SDC_NAMES := $(foreach mode,func shift,$(foreach pair,$(HANDOFF_CORNERS),$(mode)_$(firstword $(subst :, ,$(pair)))))
 HANDOFF_SDC_SESSION = $(PINNED) openroad -no_init -no_splash -exit -threads $(THREADS) flow/handoff_sdc.tcl
-INPUTS_handoff_sdc := $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v $(SIGNED)/$(DESIGN)/parasitics/SS.spef flow/handoff_sdc.tcl \
-                      flow/gate_arcs.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-$(PV)/$(DESIGN)_func.sdc: $(STAMPS)/handoff_sdc.sha
-	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(DESIGN)/parasitics/SS.spef BUILD_DIR=$(ECO_B) \
-	    $(HANDOFF_SDC_SESSION) > $(ECO_B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(ECO_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+# handoff_sdc LOG_FOLDER SPEF_FOLDER ENV: every mode at every corner
+define handoff_sdc
+	$(foreach mode,func shift,$(foreach pair,$(HANDOFF_CORNERS),\
+	    CORNERS=$(firstword $(subst :, ,$(pair))) SDC_MODE=$(mode) HANDOFF_SPEF=$(2)/$(lastword $(subst :, ,$(pair))).spef $(3) \
+	    $(HANDOFF_SDC_SESSION) > $(1)/handoff_sdc_$(mode)_$(firstword $(subst :, ,$(pair))).log 2>&1 \
+	    || { tail -20 $(1)/handoff_sdc_$(mode)_$(firstword $(subst :, ,$(pair))).log; exit 1; };))
+endef
 
-$(PV)/$(DESIGN)_shift.sdc: $(PV)/$(DESIGN)_func.sdc
+INPUTS_handoff_sdc := $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v $(foreach pair,$(HANDOFF_CORNERS),$(SIGNED)/$(DESIGN)/parasitics/$(lastword $(subst :, ,$(pair))).spef) \
+                      flow/handoff_sdc.tcl flow/gate_arcs.tcl $(SDC_FUNC) $(SDC_SHIFT)
+PART_HANDOFF_SDC := $(foreach name,$(HANDOFF_SDC_NAMES),$(PV)/$(DESIGN)_$(name).sdc)
+
+$(PV)/$(DESIGN)_func_slow.sdc: $(STAMPS)/handoff_sdc.sha
+	$(call handoff_sdc,$(B)/logs,$(SIGNED)/$(DESIGN)/parasitics,)
+
+$(filter-out $(PV)/$(DESIGN)_func_slow.sdc,$(PART_HANDOFF_SDC)): $(PV)/$(DESIGN)_func_slow.sdc
 
 part: place-part equivalence-part route-part gds-part views-part
 
@@ -186,10 +178,6 @@ clean-part:
 # ---------------------------------------------------------------- top level
 
 include flow/top.mk
-
-# ---------------------------------------------------------------- release 1.1
-
-include flow/eco.mk
 
 # ---------------------------------------------------------------- continuous integration
 
@@ -227,21 +215,27 @@ check-merge-bound:
 check-stored-bits:
 	scripts/check_stored_bits.sh
 
-# The partition alone against the model, on the RTL and on that of release
-# 1.0, which has no group bound and must fail on its aborts, and on the
-# survivor 108 of the top's mutant draw, whose group count goes astray
+# The partition alone against the model, on the RTL and on damaged copies
+# that must fail: one whose group bound is cut off, which must fail on its
+# aborts, and the survivor 108 of the top's mutant draw, whose group count
+# goes astray
 PART_BENCH := build/checks/part_bench
 
-check-part-bench: $(BASE_RTL_FILES)
+# part_bench_damaged NAME PATCH: the bench on a patched copy of the RTL must fail
+define part_bench_damaged
+	rm -rf $(PART_BENCH)/$(1) && mkdir -p $(PART_BENCH)/$(1)
+	cp -r rtl $(PART_BENCH)/$(1)/
+	patch -d $(PART_BENCH)/$(1) -p1 < $(2) > /dev/null
+	! CPUS=$(CPUS) tools/check_part_bench.sh $(PART_BENCH)/$(1)/rtl > $(PART_BENCH)/$(1).log 2>&1
+endef
+
+check-part-bench:
 	@mkdir -p $(PART_BENCH)
 	CPUS=$(CPUS) tools/check_part_bench.sh $(RTL_DIR)
-	! CPUS=$(CPUS) tools/check_part_bench.sh $(BASE_RTL_DIR) > $(PART_BENCH)/release-1.0.log 2>&1
-	grep -rq --include='*.log' 'aborts expected .*, seen' $(PART_BENCH)/release-1.0_rtl
-	rm -rf $(PART_BENCH)/mutant_top_108 && mkdir -p $(PART_BENCH)/mutant_top_108
-	cp -r rtl $(PART_BENCH)/mutant_top_108/
-	patch -d $(PART_BENCH)/mutant_top_108 -p1 < tests/cases/mutant_top_108.patch > /dev/null
-	! CPUS=$(CPUS) tools/check_part_bench.sh $(PART_BENCH)/mutant_top_108/rtl > $(PART_BENCH)/mutant_top_108.log 2>&1
-	@echo "check-part-bench: PASS, and release 1.0 and top mutant 108 fail"
+	$(call part_bench_damaged,no_group_bound,tests/cases/no_group_bound.patch)
+	grep -rq --include='*.log' 'aborts expected .*, seen' $(PART_BENCH)/checks_part_bench_no_group_bound_rtl
+	$(call part_bench_damaged,mutant_top_108,tests/cases/mutant_top_108.patch)
+	@echo "check-part-bench: PASS, and the copies without the group bound and with top mutant 108 fail"
 
 # The power floor that the proof of mutant 8 assumes, from the distributor's
 # group bound through the tone queue to the accumulators
@@ -284,10 +278,10 @@ check-floorplan-placed:
 	python3 scripts/check_floorplan.py partition $(B)/6_place_finish.def --stage placed
 
 check-cells:
-	python3 scripts/check_cells.py partition $(ECO_B)/$(ECO_STAGE).def
+	python3 scripts/check_cells.py partition $(B)/9_fill.def
 
 check-scan-part:
-	tools/check_scan.sh partition $(PV)/svt_part.v $(ECO_B)/$(ECO_STAGE).def
+	tools/check_scan.sh partition $(PV)/svt_part.v $(B)/9_fill.def
 
 check-floorplan-top:
 	python3 scripts/check_floorplan.py top build/hati_svt/5_scan_stitch.def --lef $(PL)
@@ -296,12 +290,12 @@ check-cells-top:
 	python3 scripts/check_cells.py top $(TOP_B)/13_eco_shift.def --lef $(PL)
 
 check-scan-top:
-	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(PV)/svt_part.v $(ECO_B)/$(ECO_STAGE).def $(PL)
+	tools/check_scan.sh top build/hati_svt/5_scan_stitch.v build/hati_svt/5_scan_stitch.def $(PV)/svt_part.v $(B)/9_fill.def $(PL)
 
 # The delivered netlist of the routed partition against the RTL. The
 # sign-off's comparison leaves the multipliers' products to random cycles.
 EQUIVALENCE_FINAL := build/checks/equivalence_final
-EQUIVALENCE_STAGES ?= $(ECO_B)/stages
+EQUIVALENCE_STAGES ?= $(B)/stages
 
 check-equivalence-final:
 	mkdir -p $(EQUIVALENCE_FINAL)
@@ -317,18 +311,13 @@ check-flat:
 check-idle-power:
 	tools/check_idle_power.sh
 
-checks: check-fourstate check-monitors check-merge-bound check-stored-bits check-part-bench check-eco-abstract check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
+checks: check-fourstate check-monitors check-merge-bound check-stored-bits check-part-bench check-equivalence-final check-floorplan check-floorplan-placed check-cells check-scan-part \
         check-floorplan-top check-cells-top check-scan-top check-flat check-idle-power
 
 # ---------------------------------------------------------------- pictures
 
 PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=$(2) PICTURE_DEF=$(1) PICTURE_PNG=$(3) \
           PICTURE_LEFS="$(4)" openroad -no_init -exit flow/picture.tcl > /dev/null
-
-# The partition's ECO cells (yellow) among the cells of release 1.0 (grey)
-picture-eco:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_B)/$(ECO_STAGE).def PICTURE_AREA="18 52 42 68" PICTURE_PNG=doc/svt_part_eco.png \
-	    openroad -gui -no_init -exit flow/picture_eco.tcl > /dev/null
 
 pictures:
 	$(call PICTURE,$(B)/1_floorplan.def,0.12,doc/svt_part_floorplan.png,)
@@ -349,11 +338,10 @@ pictures:
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) part eco-part release-1.0-part
+	$(MAKE) part
 	status=0; \
 	signoff run signoff/svt_part.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) top || status=1; \
-	$(MAKE) release-1.0-top || status=1; \
 	signoff run signoff/hati_svt.toml -j 8 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff || status=1; \
@@ -368,14 +356,13 @@ signoff:
 # and parasitics. The partition's folder also holds the copy of its
 # abstract that the top is laid out with.
 HANDOFF := build/handoff
-HANDOFF_CORNERS := slow:SS typical:TT fast:FF
 
-PART_HANDOFF = $(ECO_B)/$(DESIGN).gds $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v \
+PART_HANDOFF = $(B)/$(DESIGN).gds $(PV)/$(DESIGN).lef $(PV)/$(DESIGN).v \
                $(foreach corner,slow typical fast,$(PV)/$(DESIGN)_$(corner).lib) \
-               $(PV)/$(DESIGN)_func.sdc $(PV)/$(DESIGN)_shift.sdc
+               $(PART_HANDOFF_SDC)
 TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v \
                $(foreach corner,slow typical fast,$(TOP_B)/views/$(TOP)_$(corner).lib) \
-               $(TOP_B)/views/$(TOP)_func.sdc $(TOP_B)/views/$(TOP)_shift.sdc \
+               $(TOP_HANDOFF_SDC) \
                $(TOP_B)/reports/tap_arrival_slow.txt $(TOP_B)/reports/tap_arrival_fast.txt \
                $(TOP_DIR)/htree.tcl $(TOP_DIR)/tap_report.tcl \
                build/checks/flat_top/placements.txt doc/integration.rst
@@ -384,17 +371,18 @@ TOP_HANDOFF  = $(TOP_B)/$(TOP).gds $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TO
 FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,build/checks/flat_top/$(mode)_$(corner).log))
 IDLE_LOG  := build/checks/idle_power/power.log
 
-HANDOFF_SDC = $(foreach mode,func shift,$(TOP_B)/views/$(TOP)_$(mode).sdc $(PV)/$(DESIGN)_$(mode).sdc)
-
 # The top's constraints for hand-off, as the partition's above
-TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v $(SIGNED)/$(TOP)/parasitics/SS.spef \
+TOP_HANDOFF_SDC := $(foreach name,$(HANDOFF_SDC_NAMES),$(TOP_B)/views/$(TOP)_$(name).sdc)
+TOP_INPUTS_handoff_sdc := $(TOP_B)/views/$(TOP).lef $(TOP_B)/views/$(TOP).v \
+                          $(foreach pair,$(HANDOFF_CORNERS),$(SIGNED)/$(TOP)/parasitics/$(lastword $(subst :, ,$(pair))).spef) \
                           flow/handoff_sdc.tcl flow/gate_arcs.tcl $(TOP_SDC_SHIFT) $(TOP_COMMON)
 
-$(TOP_B)/views/$(TOP)_func.sdc: $(TOP_STAMPS)/handoff_sdc.sha
-	$(foreach mode,func shift,CORNERS=slow SDC_MODE=$(mode) HANDOFF_SPEF=$(SIGNED)/$(TOP)/parasitics/SS.spef $(TOP_ENV) \
-	    $(HANDOFF_SDC_SESSION) > $(TOP_B)/logs/handoff_sdc_$(mode).log 2>&1 || { tail -20 $(TOP_B)/logs/handoff_sdc_$(mode).log; exit 1; };)
+$(TOP_B)/views/$(TOP)_func_slow.sdc: $(TOP_STAMPS)/handoff_sdc.sha
+	$(call handoff_sdc,$(TOP_B)/logs,$(SIGNED)/$(TOP)/parasitics,$(TOP_ENV))
 
-$(TOP_B)/views/$(TOP)_shift.sdc: $(TOP_B)/views/$(TOP)_func.sdc
+$(filter-out $(TOP_B)/views/$(TOP)_func_slow.sdc,$(TOP_HANDOFF_SDC)): $(TOP_B)/views/$(TOP)_func_slow.sdc
+
+HANDOFF_SDC = $(PART_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
 $(TOP_B)/reports/tap_arrival_fast.txt: $(TOP_B)/reports/tap_arrival_slow.txt
 
 # gather LEVEL FILES: copies the files and the sign-off run's parasitics
@@ -419,7 +407,7 @@ endef
 
 sums = cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 
-handoff: gds-eco views-eco gds-top views-top taps-top $(HANDOFF_SDC)
+handoff: gds-part views-part gds-top views-top taps-top $(HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	$(call gather,$(DESIGN),$(PART_HANDOFF))
 	cp $(TOP_B)/svt_part.lef $(HANDOFF)/$(DESIGN)/$(DESIGN)_top.lef
@@ -434,18 +422,20 @@ handoff: gds-eco views-eco gds-top views-top taps-top $(HANDOFF_SDC)
 	@echo "hand-off set in $(HANDOFF): $$(ls $(HANDOFF)/$(DESIGN) | wc -l) and $$(ls $(HANDOFF)/$(TOP) | wc -l) files"
 
 # Each delivered SDC read by a fresh timer with the delivered netlist,
-# timing models and parasitics alone, against the signed slack at SS
+# timing models and parasitics of its corner alone, against the signed
+# setup and hold slack of that mode and corner
 HANDOFF_CHECKS ?= build/checks/handoff_sdc
+HANDOFF_CHECK_CORNERS ?= $(foreach pair,$(HANDOFF_CORNERS),$(firstword $(subst :, ,$(pair))))
 
 check-handoff-sdc:
 	@mkdir -p $(HANDOFF_CHECKS)
 	@status=0; \
-	for level in $(DESIGN) $(TOP); do for mode in func shift; do \
-	    log=$(HANDOFF_CHECKS)/$${level}_$$mode.log; \
-	    HANDOFF=$(HANDOFF) CHECK_LEVEL=$$level CHECK_MODE=$$mode SIGNED_REPORT=$(SIGNED)/$$level/report.json \
+	for level in $(DESIGN) $(TOP); do for mode in func shift; do for corner in $(HANDOFF_CHECK_CORNERS); do \
+	    log=$(HANDOFF_CHECKS)/$${level}_$${mode}_$$corner.log; \
+	    HANDOFF=$(HANDOFF) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=$$corner SIGNED_REPORT=$(SIGNED)/$$level/report.json \
 	        CHECK_WORK=$(HANDOFF_CHECKS)/liberty \
 	        $(PINNED) sta -no_init -no_splash -threads $(THREADS) -exit flow/handoff_check.tcl > $$log 2>&1; \
 	    grep -E "^($$level |fail:|Error)" $$log; \
-	    grep -q "^handoff_check $$level $$mode: PASS" $$log || { echo "check-handoff-sdc: $$level $$mode failed (log $$log)"; status=1; }; \
-	done; done; \
+	    grep -q "^handoff_check $$level $$mode $$corner: PASS" $$log || { echo "check-handoff-sdc: $$level $$mode $$corner failed (log $$log)"; status=1; }; \
+	done; done; done; \
 	[ $$status -eq 0 ] && echo "check-handoff-sdc: PASS" || { echo "check-handoff-sdc: FAIL"; exit 1; }

@@ -1,6 +1,14 @@
 # ============================================================================
-# eco.mk  Release 1.1 partition: the 1.0 layout with the group bound
+# eco.mk  Release 1.1 partition ECO on the 1.0 layout
 # ============================================================================
+
+# Release 1.1 added the group bound to the partition by an ECO on the
+# signed layout of release 1.0. The partition is laid out from its RTL
+# (make part), and the Makefile does not include this file. It ran in the tree of
+# commit b74a27e, with flow/svt_part/eco.tcl, tools/hooks/eco_*.tcl,
+# constraints/part_group_bound.sdc, scripts/abstract_cover.py and
+# flow/picture_eco.tcl, and names variables that the Makefile of that
+# commit set.
 
 .PHONY: synth-eco unit-eco eco-part gds-eco views-eco release-1.0-part release-1.0-top check-release-1.0 check-eco-abstract
 

@@ -4,13 +4,17 @@
 
 # Reads nothing of the project but the hand-off folder and the kit's
 # libraries, as an integrator would, and times one level in one mode at
-# the slow corner.
+# one corner.
 package require json
 
 set handoff $env(HANDOFF)/$env(CHECK_LEVEL)
 set level   $env(CHECK_LEVEL)
 set mode    $env(CHECK_MODE)
-set sdc     [expr {[info exists env(CHECK_SDC)] ? $env(CHECK_SDC) : "$handoff/${level}_$mode.sdc"}]
+set corner  $env(CHECK_CORNER)
+set corner_tags [dict create slow SS typical TT fast FF]
+if {![dict exists $corner_tags $corner]} { error "unknown corner $corner" }
+set tag     [dict get $corner_tags $corner]
+set sdc     [expr {[info exists env(CHECK_SDC)] ? $env(CHECK_SDC) : "$handoff/${level}_${mode}_$corner.sdc"}]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set limit   1.0
 
@@ -36,9 +40,9 @@ set work $env(CHECK_WORK)
 set releases {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz}
 foreach vt {RVT LVT SLVT} {
     dict for {group release} $releases {
-        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
     }
-    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib $work
+    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib $work
 }
 foreach macro {fakeram_256x128 fakeram_256x64} {
     read_liberty $lib_dir/$macro.lib
@@ -47,14 +51,14 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
 # The sign-off times the top with the partition's timing model of the
 # corner, so the check does too.
 if {$level ne "svt_part"} {
-    read_liberty $env(HANDOFF)/svt_part/svt_part_slow.lib
+    read_liberty $env(HANDOFF)/svt_part/svt_part_$corner.lib
 }
 
 # ---------------------------------------------------------------- netlist and parasitics
 
 read_verilog $handoff/$level.v
 link_design $level
-read_spef [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$handoff/${level}_slow.spef"}]
+read_spef [expr {[info exists env(CHECK_SPEF)] ? $env(CHECK_SPEF) : "$handoff/${level}_$corner.spef"}]
 
 # ---------------------------------------------------------------- constraints
 
@@ -80,9 +84,14 @@ set_cmd_units -time ps
 foreach {kind side} {setup max hold min} {
     set slack [sta::worst_slack_cmd $side]
     set slack [expr {$slack * 1e12}]
-    set signed [expr {[dict get $figures ${kind}_slack_${mode}_SS_ns] * 1e3}]
+    set key ${kind}_slack_${mode}_${tag}_ns
+    if {![dict exists $figures $key]} {
+        fault "the signed report holds no $key"
+        continue
+    }
+    set signed [expr {[dict get $figures $key] * 1e3}]
     set verdict [expr {abs($slack - $signed) <= $limit ? "matches" : "differs"}]
-    puts [format "%-9s %-6s %-6s SS  slack %8.1f ps  signed %8.1f ps  %s" $level $mode $kind $slack $signed $verdict]
+    puts [format "%-9s %-6s %-6s %s  slack %8.1f ps  signed %8.1f ps  %s" $level $mode $kind $tag $slack $signed $verdict]
     if {$verdict ne "matches"} {
         report_checks -path_delay $side -format full_clock_expanded -digits 4
         fault [format "%s slack %.1f ps, signed %.1f ps, more than %.0f ps apart" $kind $slack $signed $limit]
@@ -90,8 +99,8 @@ foreach {kind side} {setup max hold min} {
 }
 
 if {$faults} {
-    puts "handoff_check $level $mode: FAIL, $faults faults"
+    puts "handoff_check $level $mode $corner: FAIL, $faults faults"
     exit 1
 }
-puts "handoff_check $level $mode: PASS"
+puts "handoff_check $level $mode $corner: PASS"
 exit 0

@@ -2,8 +2,9 @@
 # handoff_sdc.tcl  Stand-alone constraints of one mode for hand-off
 # ============================================================================
 
-# One mode a session, since a port delay with a reference pin can't be
-# replaced by reading the other mode's constraints.
+# One mode and one corner a session. A port delay with a reference pin
+# can't be replaced by reading the other mode's constraints, and the clock
+# arrival that the budgets take differs by corner.
 set design     $env(DESIGN)
 set build_dir  $env(BUILD_DIR)
 set views      $build_dir/views
@@ -11,8 +12,10 @@ set mode       $env(SDC_MODE)
 set source_sdc $env(SDC_[string toupper $mode])
 set platform   $env(FLOW_HOME)/platforms/asap7
 set lib_dir    $platform/lib/NLDM
-set corner     slow
-set corner_tag [dict create slow SS]
+set corner     $env(CORNERS)
+set corner_tags [dict create slow SS typical TT fast FF]
+if {![dict exists $corner_tags $corner]} { error "one corner a session, slow, typical or fast: $corner" }
+set tag        [dict get $corner_tags $corner]
 
 set_thread_count $env(THREADS)
 
@@ -23,17 +26,17 @@ set_thread_count $env(THREADS)
 source [file dirname [info script]]/gate_arcs.tcl
 
 foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib $build_dir/handoff_liberty
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_gate_arc_library $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib $build_dir/handoff_liberty
 }
 foreach master {fakeram_256x128 fakeram_256x64} {
     read_liberty $lib_dir/$master.lib
 }
 if {[info exists env(PART_VIEWS)]} {
-    read_liberty $env(PART_VIEWS)/svt_part_slow.lib
+    read_liberty $env(PART_VIEWS)/svt_part_$corner.lib
 }
 
 # ---------------------------------------------------------------- signed layout
@@ -115,7 +118,7 @@ foreach line [split [string trimright $source_text \n] \n] {
             "# Written by flow/handoff_sdc.tcl from $source_sdc. The budgets above" \
             "# count from the mean clock arrival at the registers of the signed layout," \
             "# here the arrival at the register nearest the mean, as timed at the" \
-            "# $corner corner ([dict get $corner_tag $corner]). Below, each input delay adds it and each output" \
+            "# $corner corner ($tag). Below, each input delay adds it and each output" \
             "# delay takes it off, the late arrival for -max and the early one for -min" \
             "# (ps):" \
             "#"
@@ -128,7 +131,8 @@ foreach line [split [string trimright $source_text \n] \n] {
             }
         }
         lappend written "#" \
-            "# Other corners see other arrivals, so the numbers hold at [dict get $corner_tag $corner] alone." \
+            "# Other corners see other arrivals, so this file holds at $tag alone, and" \
+            "# each corner has its own." \
             "" \
             "# The layout has its clock tree, so every clock is propagated." \
             "set_propagated_clock \[all_clocks\]"
@@ -153,8 +157,8 @@ foreach line [split [string trimright $source_text \n] \n] {
 
 # ---------------------------------------------------------------- write
 
-set target_sdc $views/${design}_$mode.sdc
+set target_sdc $views/${design}_${mode}_$corner.sdc
 set target [open $target_sdc w]
 puts $target [join $written \n]
 close $target
-puts "handoff_sdc: $mode, $rewritten budgets written to $target_sdc"
+puts "handoff_sdc: $mode at $tag, $rewritten budgets written to $target_sdc"

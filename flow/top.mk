@@ -14,13 +14,9 @@ TOP_SDC_FUNC := constraints/$(TOP)_func.sdc
 TOP_SDC_SHIFT := constraints/$(TOP)_shift.sdc
 TOP_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Partition hand-off: abstract, timing views by corner and layout. The
-# top's layout was built with the views of release 1.0, whose abstract
-# release 1.1 keeps; its GDS, views and taps take those of 1.1.
+# Partition hand-off: abstract, timing views by corner and layout
 PART_VIEWS   ?= build/svt_part/views
-PART_GDS     ?= build/svt_part_1.1/svt_part.gds
-PART_VIEWS_1_1 := build/svt_part_1.1/views
-PART_FILES_1_1  = $(foreach corner,slow fast typical,$(PART_VIEWS_1_1)/svt_part_$(corner).lib)
+PART_GDS     ?= build/svt_part/svt_part.gds
 PART_FILES    = $(PART_VIEWS)/svt_part.lef $(foreach corner,slow fast typical,$(PART_VIEWS)/svt_part_$(corner).lib)
 
 # Mean insertion inside a partition at the slow corner, in ps: the mean of
@@ -149,10 +145,10 @@ bumps-top: $(TOP_B)/reports/power_sources.toml
 
 # One session a corner, after the clock tree and again after fill
 TAP_STAGE ?= 13_eco_shift
-TOP_INPUTS_taps = $(TOP_B)/$(TAP_STAGE).def $(TOP_DIR)/tap_report.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON) $(PART_FILES_1_1)
+TOP_INPUTS_taps = $(TOP_B)/$(TAP_STAGE).def $(TOP_DIR)/tap_report.tcl $(TOP_DIR)/arrival.tcl $(TOP_COMMON)
 
 $(TOP_B)/reports/tap_arrival_slow.txt: $(TOP_STAMPS)/taps.sha
-	$(foreach corner,slow fast,CORNERS=$(corner) TAP_STAGE=$(TAP_STAGE) $(TOP_ENV) PART_VIEWS=$(PART_VIEWS_1_1) $(LAYOUT) $(TOP_B)/logs/taps_$(corner).log \
+	$(foreach corner,slow fast,CORNERS=$(corner) TAP_STAGE=$(TAP_STAGE) $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/taps_$(corner).log \
 	    $(TOP_DIR)/tap_report.tcl > /dev/null || { tail -20 $(TOP_B)/logs/taps_$(corner).log; exit 1; };)
 
 taps-top: $(TOP_B)/reports/tap_arrival_slow.txt
@@ -174,11 +170,11 @@ gds-top: $(TOP_B)/$(TOP).gds
 # abstract, timing model and parasitics by corner, netlist
 TOP_VIEW_STAGE := 13_eco_shift
 TOP_VIEW_CORNERS := slow fast typical
-TOP_INPUTS_views := $(TOP_B)/$(TOP_VIEW_STAGE).def $(TOP_DIR)/views.tcl $(TOP_COMMON) $(PART_FILES_1_1)
+TOP_INPUTS_views := $(TOP_B)/$(TOP_VIEW_STAGE).def $(TOP_DIR)/views.tcl $(TOP_COMMON)
 
 $(TOP_B)/views/$(TOP).lef: $(TOP_STAMPS)/views.sha
 	@mkdir -p $(TOP_B)/views $(TOP_B)/logs
-	$(foreach corner,$(TOP_VIEW_CORNERS),CORNERS=$(corner) VIEW_STAGE=$(TOP_VIEW_STAGE) $(TOP_ENV) PART_VIEWS=$(PART_VIEWS_1_1) $(LAYOUT) $(TOP_B)/logs/views_$(corner).log \
+	$(foreach corner,$(TOP_VIEW_CORNERS),CORNERS=$(corner) VIEW_STAGE=$(TOP_VIEW_STAGE) $(TOP_ENV) $(LAYOUT) $(TOP_B)/logs/views_$(corner).log \
 	    $(TOP_DIR)/views.tcl > /dev/null || { tail -20 $(TOP_B)/logs/views_$(corner).log; exit 1; };)
 
 views-top: $(TOP_B)/views/$(TOP).lef

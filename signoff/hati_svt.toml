@@ -13,11 +13,6 @@ synth = "build/hati_svt/synth.v"
 def   = "build/hati_svt/13_eco_shift.def"
 gds   = "build/hati_svt/hati_svt.gds"
 
-# Release 1.1 keeps the top's own layout of release 1.0 and takes the
-# partition's new GDS and views. The routed DEF is the signed one byte for
-# byte (make release-1.0-top), which the frozen check refuses to compare
-# as a start, so the top has no [frozen] table.
-
 # ---------------------------------------------------------------- power
 
 # Flip-chip bumps every 50 um for each supply, half a pitch apart, fed on
@@ -936,8 +931,8 @@ name = "fakeram_256x64"
 [[macro]]
 name = "svt_part"
 lef  = "build/hati_svt/svt_part.lef"
-gds  = "build/svt_part_1.1/svt_part.gds"
-lib  = { slow = "build/svt_part_1.1/views/svt_part_slow.lib", typical = "build/svt_part_1.1/views/svt_part_typical.lib", fast = "build/svt_part_1.1/views/svt_part_fast.lib" }
+gds  = "build/svt_part/svt_part.gds"
+lib  = { slow = "build/svt_part/views/svt_part_slow.lib", typical = "build/svt_part/views/svt_part_typical.lib", fast = "build/svt_part/views/svt_part_fast.lib" }
 
 # ---------------------------------------------------------------- structure
 

@@ -7,18 +7,10 @@ design  = "designs/svt_part.json"
 
 # ---------------------------------------------------------------- files
 
-# Release 1.1: the signed 1.0 layout with the group bound added by an ECO,
-# compared with the synthesis of the 1.1 RTL
 [files]
-synth = "build/svt_part_1.1/synth.v"
-def   = "build/svt_part_1.1/10_eco.def"
-gds   = "build/svt_part_1.1/svt_part.gds"
-
-[frozen]
-start  = "build/release-1.0/svt_part.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_group.u_bound.*"]
-reason = "the five flops of the new unit join the clock tree"
+synth = "build/svt_part/synth.v"
+def   = "build/svt_part/9_fill.def"
+gds   = "build/svt_part/svt_part.gds"
 
 # ---------------------------------------------------------------- modes
 
@@ -112,21 +104,21 @@ needs   = ["build/svt_part/6_place_finish.def"]
 
 [[fault]]
 name    = "cells_slvt_swap"
-build   = "python3 tests/faults/damage_cells.py slvt_swap build/svt_part_1.1/10_eco.def"
+build   = "python3 tests/faults/damage_cells.py slvt_swap build/svt_part/9_fill.def"
 command = "make check-cells"
 says    = "SLVT is"
-needs   = ["build/svt_part_1.1/10_eco.def"]
+needs   = ["build/svt_part/9_fill.def"]
 
 [[fault]]
 name    = "cells_hold_flood"
-build   = "python3 tests/faults/damage_cells.py hold_flood build/svt_part_1.1/10_eco.def"
+build   = "python3 tests/faults/damage_cells.py hold_flood build/svt_part/9_fill.def"
 command = "make check-cells"
 says    = "hold buffers take"
-needs   = ["build/svt_part_1.1/10_eco.def"]
+needs   = ["build/svt_part/9_fill.def"]
 
 [[fault]]
 name    = "scan_cross"
-build   = "python3 tests/faults/scan_cross.py build/svt_part_1.1/views/svt_part.v"
+build   = "python3 tests/faults/scan_cross.py build/svt_part/views/svt_part.v"
 command = "make check-scan-part"
 says    = "mismatched"
-needs   = ["build/svt_part_1.1/views/svt_part.v", "build/svt_part_1.1/10_eco.def"]
+needs   = ["build/svt_part/views/svt_part.v", "build/svt_part/9_fill.def"]
