@@ -7,11 +7,11 @@ set -euo pipefail
 work=${CHECK_DIR:-build/checks}/idle_power
 mkdir -p "$work"
 
-# Netlists and typical parasitics as each level's sign-off run leaves them
+# Netlists and slow-corner parasitics as each level's sign-off run leaves them
 part_netlist=${PART_NETLIST:-build/signoff/svt_part/layout/final.v}
-part_spef=${PART_SPEF:-build/signoff/svt_part/parasitics/TT.spef}
+part_spef=${PART_SPEF:-build/signoff/svt_part/parasitics/SS.spef}
 top_netlist=${TOP_NETLIST:-build/signoff/hati_svt/layout/final.v}
-top_spef=${TOP_SPEF:-build/signoff/hati_svt/parasitics/TT.spef}
+top_spef=${TOP_SPEF:-build/signoff/hati_svt/parasitics/SS.spef}
 period_ns=1
 
 for file in "$part_netlist" "$part_spef" "$top_netlist" "$top_spef" tb/hati_svt_tb.sv tests/cases/workload.stim; do
@@ -83,8 +83,8 @@ wait "$idle_job" || status=1
 # ---------------------------------------------------------------- power
 
 # Estimates: activity comes from a zero-delay run, so glitches are left
-# out, and power is read at the typical corner. The SRAMs' power is taken
-# off both windows, since the target is standard-cell power.
+# out. Power is read at the slow corner of the targets. The SRAMs' power is
+# taken off both windows, since the target is standard-cell power.
 export POWER_NETLISTS="$part_netlist $top_netlist"
 export POWER_SPEFS="$top_spef {}"
 for part in 0 1 2 3 4 5 6 7; do
