@@ -89,7 +89,7 @@ def joined(a, b):
             (a[1] < b[3] - EPS and b[1] < a[3] - EPS and a[0] <= b[2] + EPS and b[0] <= a[2] + EPS))
 
 
-REACH = 30.0  # um: the deepest stub that the search follows
+REACH = 40.0  # um: the deepest stub that the search follows
 buckets = {}
 for layer, box in exact_obs:
     if layer in layers and box[1] < REACH:
