@@ -114,6 +114,15 @@ class Case:
         self.emit(OP_AXI_WRITE, 0, (address & 0xFFF) | ((data & 0xFFFF_FFFF) << 32) | (0xF << 64))
         self.model.advance(AXI_CYCLES)
 
+    def write_timed(self, address, data, lead, tones):
+        """A write that the testbench plays with the next tones, its AW/W
+        handshake lead edges before the transfer of the last of them. The
+        caller takes it into the model among those tones."""
+        if not 1 <= tones < 256 or not -128 <= lead < 128:
+            raise ValueError(f"timed write over {tones} tones with lead {lead}")
+        self.emit(OP_AXI_WRITE, tones | ((lead & 0xFF) << 8),
+                  (address & 0xFFF) | ((data & 0xFFFF_FFFF) << 32) | (0xF << 64))
+
     def read(self, address, mask=0xFFFF_FFFF):
         expected = self.model.axi_read(address) & mask
         self.emit(OP_AXI_READ, 0, (address & 0xFFF) | (expected << 32) | (mask << 96))
@@ -135,10 +144,19 @@ class Case:
         if self.segment_number > 255:
             raise ValueError("too many segments")
 
-    def reset(self, core, axi, low=0, delay=0, axi_first=False):
+    def reset(self, core, axi, low=0, delay=0, axi_first=False, reads=()):
+        """A reset of either domain or both. The addresses in reads are read
+        one at a time while the pin of a core reset alone is still low."""
+        if reads and (not core or axi):
+            raise ValueError("reads in reset need a core reset alone")
         self.model.reset(core, axi)
         payload = int(core) | (int(axi) << 1) | ((delay & 0xFF) << 8) | (int(axi_first) << 16)
+        payload |= int(bool(reads)) << 17
         self.emit(OP_RESET, low, payload)
+        self.model.core_held = True
+        for address in reads:
+            self.read(address)
+        self.model.core_held = False
         self.model.advance(max(low, 4) + delay + 20)
 
     def ready(self, percent, seed=1, hold=0):
@@ -883,6 +901,10 @@ def case_flush():
 
     # Flush in the cycle a pair is fixed, and one cycle earlier
     flush_at_pair(case, traffic)
+
+    # Flush of slot b alone timed against the pair decision, by the tone
+    # that fixes the pair
+    flush_meets_pair(case, traffic)
     return case
 
 
@@ -918,21 +940,15 @@ def flush_at_pair(case, traffic):
             traffic.group(group, sta_a, sta_b)
             case.wait_idle()
 
-            # The model checks that a flush is clear of a pair decision,
-            # which these two are not on purpose, so its group times are
-            # moved back for the write.
             case.wait(phase)
             for position in range(PAIR_POSITION):
                 send(position, None, None, gap=1)
-            open_group = model.partitions[0].group
-            open_group.opened -= svt.SETTLE_PAIR
             if timing == FLUSH_BEFORE_PAIR:
-                model.axi_write(svt.ADDR_FLUSH, mask)
+                model.flush(mask, timed=True)
                 send(PAIR_POSITION, sta_a, sta_b, gap=gap)
             else:
                 send(PAIR_POSITION, sta_a, sta_b, gap=gap)
-                open_group.fixed_at -= svt.SETTLE_PAIR
-                model.axi_write(svt.ADDR_FLUSH, mask)
+                model.flush(mask, timed=True)
             case.write_behind(svt.ADDR_FLUSH, mask)
             for position in range(PAIR_POSITION + 1, 16):
                 send(position, sta_a, sta_b)
@@ -941,6 +957,66 @@ def flush_at_pair(case, traffic):
             # The next group shows whether the entries were written back
             traffic.group(group, sta_a, sta_b)
             case.settle()
+
+
+# Edges from the AW/W handshake of a flush to the transfer of the tone whose
+# pair decision the flush meets in partition 6, found on the bench's own
+# timing. The tone that fixes the pair opens a group in an idle partition,
+# follows two tones without a station, restarts an open group, or follows an
+# open group of another local group. The last two wait for the open group's
+# tones to drain, so their handshake comes after the transfer. Every variant
+# runs with the flush one edge early, in the cycle and one edge late.
+MEET_PAIR = {"first": 1, "late": 1, "restart": -16, "other": -16}
+MEET_PARTITION = 6
+MEET_STATIONS = (5, 3)
+
+
+def flush_meets_pair(case, traffic):
+    """A flush of slot b's station timed against the pair decision.
+
+    A flush that reaches the partition one edge before the pair decision
+    leaves slot b's entry invalid, so slot a is refreshed against h_b = 0
+    and slot b refreshes from zero. In the cycle of the decision or later it
+    marks slot b, which writes nothing and sends no vector, while slot a
+    keeps the stored h_b that the group read.
+    """
+    local = 10
+    group = svt.group_of(MEET_PARTITION, local)
+    other = svt.group_of(MEET_PARTITION, local + 1)
+    sta_a, sta_b = MEET_STATIONS
+    model = case.model
+
+    tones_before = {
+        "first": [],
+        "late": [(group, position, None, None) for position in range(2)],
+        "restart": [(group, position, sta_a, sta_b) for position in range(8)],
+        "other": [(other, position, 1, 6) for position in range(8)],
+    }
+    for variant, lead in MEET_PAIR.items():
+        before = tones_before[variant]
+        pair_position = len(before) if variant == "late" else 0
+        for early in (1, 0, -1):
+            # Both entries refreshed from zero, so each run starts alike
+            case.write(svt.ADDR_FLUSH, (1 << sta_a) | (1 << sta_b))
+            for _ in range(2):
+                traffic.group(group, sta_a, sta_b)
+                case.wait_idle()
+
+            case.write_timed(svt.ADDR_FLUSH, 1 << sta_b, lead + early, len(before) + 1)
+            for tone_group, position, tone_a, tone_b in before:
+                traffic.send(16 * tone_group + position, tone_a, tone_b)
+            if early > 0:
+                model.flush(1 << sta_b, timed=True)
+            traffic.send(16 * group + pair_position, sta_a, sta_b)
+            if early <= 0:
+                model.flush(1 << sta_b, timed=True)
+            traffic.group(group, sta_a, sta_b, positions=range(pair_position + 1, 16))
+            case.wait_idle()
+
+            # The next group shows both write-backs
+            traffic.group(group, sta_a, sta_b)
+            case.wait_idle()
+    case.settle()
 
 
 # ============================================================================
@@ -1134,7 +1210,49 @@ def case_reset_core():
     case.write(svt.ADDR_FLUSH, 0xFF)
     traffic.group(41, 1, 4)
     case.settle()
+
+    # Reads inside a long core reset, with every counter nonzero beforehand
+    reads_in_core_reset(case, traffic)
     return case
+
+
+# Registers read while the core is held in reset. The counters, FLUSH and
+# unlisted addresses read zero. STATUS holds its reset bit, and the AXI
+# domain's registers keep their values. A read takes about 8 cycles, so the
+# two lists go in two resets.
+RESET_READS_ZERO = [svt.COUNTER_ADDR[name] for name in svt.COUNTERS] + \
+                   [svt.ADDR_FLUSH, 0x02C, 0x0FC, 0x200, 0xE38]
+RESET_READS_KEPT = [svt.ADDR_STATUS, svt.ADDR_CTRL, svt.ADDR_MU, svt.ADDR_CAL + 0x54]
+RESET_READS_LOW = 120
+
+
+def reads_in_core_reset(case, traffic):
+    # A conflict, a floor, an abort and a stray station
+    floor_segment = 5
+    write_cal(case, floor_segment, [(0, 0)] * 4)
+    case.write(svt.ADDR_MU, 0x5C)
+    traffic.group(48, 2, 2, segment=2)
+    traffic.group(49, 6, 1, segment=floor_segment)
+    traffic.group(50, 3, 7, positions=range(6), segment=2)
+    traffic.send(16 * same_partition(50, 9) + 4, 5, 4, segment=2)
+    traffic.group(51, 0, 4, positions=range(5), segment=2)
+    traffic.send(16 * 51 + 5, 0, 6, segment=2)
+    traffic.group(51, 0, 4, positions=range(6, 16), segment=2)
+    case.ready(0)
+    case.settle()
+    for name in svt.COUNTERS:
+        if case.model.counters[name] == 0:
+            raise ValueError(f"counter {name} is zero before the reset")
+
+    case.reset(core=True, axi=False, low=RESET_READS_LOW, reads=RESET_READS_ZERO)
+    case.segment()
+    check_defaults(case)
+    case.check_counters()
+    case.reset(core=True, axi=False, low=RESET_READS_LOW, reads=RESET_READS_KEPT)
+    case.segment()
+    case.write(svt.ADDR_FLUSH, 0xFF)
+    traffic.group(48, 2, 5, segment=2)
+    case.settle()
 
 
 def case_reset_axi():

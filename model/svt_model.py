@@ -387,6 +387,8 @@ class SvtModel:
         self.cal = [[CAL_RESET] * NUM_ANTENNAS for _ in range(NUM_SEGMENTS)]
         self.staging = [CAL_RESET] * 3
         self.staging_known = [False] * 3
+        # The core's reset pin is still low, so STATUS reads its reset bit
+        self.core_held = False
         self.reset_core()
 
     # ------------------------------------------------------------------ state
@@ -456,6 +458,8 @@ class SvtModel:
 
     def tone(self, word):
         """Takes one tone at the decoder port. Returns the vectors it sends."""
+        if self.core_held:
+            raise ModelError("tone while the core is held in reset")
         self.last_tone = self.cycle
         y, xa, xb, sta_a, sta_b, tone, segment = unpack_tone(word)
         if not self.enabled:
@@ -575,7 +579,11 @@ class SvtModel:
 
     # ------------------------------------------------------------------ flush
 
-    def flush(self, mask):
+    # A timed flush is one that the caller has placed to the cycle against
+    # the pair decisions near it. A flush that reaches a partition in the
+    # cycle its open group's pair is fixed is taken after the decision, so
+    # the caller makes that call after the tone that fixed the pair.
+    def flush(self, mask, timed=False):
         if mask == 0:
             return
         self.require_settled_refresh("flush")
@@ -588,9 +596,9 @@ class SvtModel:
             group = part.group
             if group is None:
                 continue
-            if not group.pair_fixed and self.cycle - group.opened < SETTLE_PAIR:
+            if not timed and not group.pair_fixed and self.cycle - group.opened < SETTLE_PAIR:
                 raise ModelError("flush against a group whose pair may be unsettled")
-            if group.pair_fixed and self.cycle - group.fixed_at < SETTLE_PAIR:
+            if not timed and group.pair_fixed and self.cycle - group.fixed_at < SETTLE_PAIR:
                 raise ModelError("flush right after a group's pair was fixed")
             for slot in group.slots:
                 if slot is not None and (mask >> slot.station) & 1:
@@ -642,7 +650,7 @@ class SvtModel:
         if address == ADDR_MU:
             return self.mu
         if address == ADDR_STATUS:
-            return 0
+            return 0b10 if self.core_held else 0
         for name, counter_address in COUNTER_ADDR.items():
             if address == counter_address:
                 if not self.known[name]:

@@ -349,6 +349,40 @@ class RulesTest(unittest.TestCase):
         self.assertEqual(self.send(24, 1, 2, range(8, 16)), [(2, 24, 2)])
         self.assertEqual(self.send(24, 1, 2), [(1, 24, 1), (2, 24, 3)])
 
+    def test_flush_meets_pair_decision(self):
+        local = svt.local_of(24)
+        vectors = {}
+        channel = {}
+        for after in (False, True):
+            self.setUp()
+            self.send(24, 1, 2)
+            if not after:
+                self.model.flush(0b100, timed=True)
+            self.send(24, 1, 2, range(1))
+            if after:
+                self.model.flush(0b100, timed=True)
+            vectors[after] = self.send(24, 1, 2, range(1, 16))
+            entries = self.model.partitions[svt.partition_of(24)].entries
+            channel[after] = entries[1][local].h
+            self.assertEqual(entries[2][local].valid, not after)
+        self.assertEqual(vectors[False], [(1, 24, 2), (2, 24, 1)])
+        self.assertEqual(vectors[True], [(1, 24, 2)])
+        self.assertNotEqual(channel[False], channel[True])
+
+    def test_reads_in_core_reset(self):
+        model = self.model
+        self.send(9, 1, 2)
+        model.reset(core=True, axi=False)
+        model.core_held = True
+        self.assertEqual(model.axi_read(svt.ADDR_STATUS), 0b10)
+        for address in gen.RESET_READS_ZERO:
+            self.assertEqual(model.axi_read(address), 0)
+        self.assertEqual(model.axi_read(svt.ADDR_CTRL), 1)
+        with self.assertRaises(svt.ModelError):
+            self.send(9, 1, 2)
+        model.core_held = False
+        self.assertEqual(model.axi_read(svt.ADDR_STATUS), 0)
+
     def test_unsettled_flush_refused(self):
         self.send(24, 1, 2)
         self.model.advance(-190)

@@ -56,6 +56,16 @@ module hati_svt_tb;
   // still hold the divider, with one cycle of margin
   localparam int DIVIDER_HOLD_REACH = 7;
 
+  // Reads made inside a core reset start this many clk edges after the pin
+  // falls, well after the reset has reached the AXI domain's copy of it
+  localparam int READS_IN_RESET_FROM = 20;
+
+  // A timed write is presented this many clk edges before its AW/W
+  // handshake, and the first of its tones this many before its transfer, as
+  // an idle block takes them. Each timed write checks the edges it got.
+  localparam int TIMED_WRITE_EDGES = 4;
+  localparam int TIMED_TONE_EDGES  = 2;
+
   localparam int RUN_LIMIT_CYCLES   = 400000;
   localparam int READY_LIMIT_CYCLES = 5000;
   localparam int IDLE_LIMIT_CYCLES  = 5000;
@@ -983,14 +993,55 @@ module hati_svt_tb;
       tone_gap(transferred, gap);
   endtask
 
+  // The reads that follow a core reset with bit 17 set are made one at a
+  // time while its pin is low, and each AR handshake must come before the
+  // pin rises.
+  task automatic reads_in_reset(input longint from_edge);
+    logic [31:0] data;
+    longint      accepted_at;
+    longint      first_accepted;
+    longint      last_accepted;
+    int          reads;
+    reads          = 0;
+    first_accepted = -1;
+    last_accepted  = -1;
+    wait_until(from_edge);
+    while (op_of(event_index + 1) == OP_AXI_READ) begin
+      event_index++;
+      read_event(stim_mem[event_index], data, accepted_at);
+      reads++;
+      if (first_accepted < 0)
+        first_accepted = accepted_at;
+      last_accepted = accepted_at;
+      if (accepted_at < 0 || accepted_at >= core_rise)
+        fail($sformatf("read of %h in core reset accepted at edge %0d, rst_n fell at %0d and rose at %0d",
+                       stim_mem[event_index][11:0], accepted_at, core_fall, core_rise));
+    end
+    if (reads == 0)
+      fail("core reset with reads in it, but no read follows");
+    $display("cycle %0d: %0d reads in core reset, AR handshakes from edge %0d to edge %0d after rst_n fell",
+             cycle, reads, first_accepted - core_fall, last_accepted - core_fall);
+  endtask
+
   task automatic apply_reset(input logic [167:0] payload, input int low_arg);
-    bit core;
-    bit axi;
-    int low;
+    bit     core;
+    bit     axi;
+    int     low;
+    longint reads_from;
     core = payload[0];
     axi  = payload[1];
     low  = (low_arg == 0) ? RESET_MIN_CYCLES : low_arg;
-    drive_pins(core, axi, low, (core && axi) ? int'(payload[15:8]) : 0, payload[16]);
+    if (payload[17]) begin
+      if (!core || axi)
+        fatal("reads in reset need a core reset alone");
+      reads_from = cycle + 1 + READS_IN_RESET_FROM;
+      fork
+        drive_pins(core, axi, low, 0, 1'b0);
+        reads_in_reset(reads_from);
+      join
+    end else begin
+      drive_pins(core, axi, low, (core && axi) ? int'(payload[15:8]) : 0, payload[16]);
+    end
     recover(core, axi);
   endtask
 
@@ -1334,12 +1385,124 @@ module hati_svt_tb;
     end
   endtask
 
+  // ==========================================================================
+  // Writes timed against tones
+  // ==========================================================================
+
+  // A write event with a nonzero argument is played together with the tone
+  // events that follow it, their number in bits 7:0. Its AW/W handshake
+  // falls lead edges (bits 15:8, signed) before the transfer of the last of
+  // those tones. The tones keep their own gaps, and the first is held back
+  // until the handshake lands on an AXI clock edge.
+  task automatic timed_write(input logic [255:0] event_word);
+    int     count;
+    int     lead;
+    int     span;
+    int     gap;
+    int     waited;
+    longint axi_edge;
+    longint first;
+    longint handshake;
+    longint accepted;
+    longint due;
+    longint transferred;
+    count = event_word[183:176];
+    lead  = int'($signed(event_word[191:184]));
+    span  = 0;
+    for (int j = 1; j <= count; j++) begin
+      if (op_of(event_index + j) != OP_TONE)
+        fatal($sformatf("event %0d: timed write without its %0d tones", event_index, count));
+      gap = stim_mem[event_index + j][176 +: TONE_GAP_BITS];
+      if (j < count)
+        span += (gap > 1) ? gap : 1;
+    end
+
+    // first tone and handshake on the AXI clock's phase
+    at_axi_drive();
+    axi_edge = cycle;
+    first    = cycle + TIMED_TONE_EDGES;
+    while (first + span - lead < axi_edge + TIMED_WRITE_EDGES
+           || (first + span - lead - axi_edge) % 2 != 0)
+      first++;
+    handshake   = first + span - lead;
+    accepted    = -1;
+    transferred = -1;
+
+    fork
+      begin
+        wait_until(handshake - TIMED_WRITE_EDGES);
+        s_axi_awaddr  = event_word[11:0];
+        s_axi_awvalid = 1'b1;
+        s_axi_wdata   = event_word[63:32];
+        s_axi_wstrb   = event_word[67:64];
+        s_axi_wvalid  = 1'b1;
+        s_axi_bready  = 1'b1;
+        waited        = 0;
+        forever begin
+          at_axi_drive();
+          if (smp_cycle == cycle - 1) begin
+            if (smp_bvalid === 1'b1 && accepted >= 0)
+              break;
+            if (s_axi_awvalid && smp_awready === 1'b1) begin
+              accepted      = cycle;
+              s_axi_awvalid = 1'b0;
+            end
+            if (s_axi_wvalid && smp_wready === 1'b1)
+              s_axi_wvalid = 1'b0;
+          end
+          waited++;
+          if (waited > AXI_LIMIT_CYCLES)
+            fatal($sformatf("timed write to %h not completed in %0d AXI cycles", event_word[11:0],
+                            AXI_LIMIT_CYCLES));
+        end
+        s_axi_bready = 1'b0;
+        s_axi_awaddr = ~event_word[11:0];
+        s_axi_wdata  = ~event_word[63:32];
+        axi_writes++;
+      end
+      begin
+        wait_until(first - TIMED_TONE_EDGES);
+        due = first;
+        for (int j = 1; j <= count; j++) begin
+          event_index++;
+          tone_present(stim_mem[event_index][167:0]);
+          tone_transfer();
+          transferred = cycle;
+          if (transferred != due)
+            fail($sformatf("tone %0d of a timed write transferred at edge %0d, due at %0d", j,
+                           transferred, due));
+          gap = stim_mem[event_index][176 +: TONE_GAP_BITS];
+          due = transferred + ((gap > 1) ? gap : 1);
+          if (j < count)
+            tone_gap(transferred, gap);
+        end
+      end
+    join
+
+    if (accepted != handshake || transferred - accepted != lead)
+      fail($sformatf("timed write to %h accepted at edge %0d and its last tone taken at %0d, wanted %0d and %0d",
+                     event_word[11:0], accepted, transferred, handshake, handshake + lead));
+    if (verbose)
+      $display("cycle %0d: write to %h accepted at edge %0d, its last tone taken %0d edges later", cycle,
+               event_word[11:0], accepted, lead);
+    tone_gap(transferred, gap);
+  endtask
+
+  task automatic read_event(input logic [255:0] event_word, output logic [31:0] data,
+                            output longint accepted_at);
+    logic [31:0] mask;
+    axi_read(event_word[11:0], 1'b0, data, accepted_at);
+    mask = event_word[127:96];
+    if ((data & mask) !== (event_word[63:32] & mask))
+      fail($sformatf("read of %h returned %h, expected %h under mask %h",
+                     event_word[11:0], data, event_word[63:32], mask));
+  endtask
+
   task automatic run_event(input logic [255:0] event_word);
     logic [7:0]   op;
     logic [15:0]  arg;
     logic [167:0] payload;
     logic [31:0]  data;
-    logic [31:0]  mask;
     longint       accepted_at;
     int           waited;
     op      = event_word[199:192];
@@ -1352,14 +1515,13 @@ module hati_svt_tb;
         tone_gap(cycle, arg[TONE_GAP_BITS-1:0]);
       end
       OP_AXI_WRITE: begin
-        axi_write(payload[11:0], payload[63:32], payload[67:64]);
+        if (arg != 0)
+          timed_write(event_word);
+        else
+          axi_write(payload[11:0], payload[63:32], payload[67:64]);
       end
       OP_AXI_READ: begin
-        axi_read(payload[11:0], 1'b0, data, accepted_at);
-        mask = payload[127:96];
-        if ((data & mask) !== (payload[63:32] & mask))
-          fail($sformatf("read of %h returned %h, expected %h under mask %h",
-                         payload[11:0], data, payload[63:32], mask));
+        read_event(event_word, data, accepted_at);
       end
       OP_WAIT_IDLE: begin
         waited = 0;
