@@ -250,12 +250,9 @@ synchronizer depth                            5 stages, then 2 more per domain
 delay from pin to first stage                 1,000 ps at most, no hold check
 ============================================= ==================================
 
-A reset of one domain alone leaves the other domain and ``axi_clk_out``
-running. While both resets are asserted, ``axi_clk_out`` stops low. It
-restarts two ``clk`` cycles before either domain leaves reset, so that every
-AXI register sees a clock edge in reset. No port accepts a transfer while
-the logic behind it is in reset. What each reset clears is given in the
-Hati-SVT interface, section 6.
+The Hati-SVT interface, section 6, gives what each reset clears, when
+each domain leaves reset, what the decoder and the AXI master must do until
+then, and how ``axi_clk_out`` behaves while both resets are asserted.
 
 3 Test
 ======

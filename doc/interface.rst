@@ -57,9 +57,10 @@ through the top's own registers.
 
 Both streams use a valid/ready handshake. A transfer takes place on a rising
 edge of ``clk`` at which valid and ready are both high. Valid, once asserted by
-the block, is held with its data until the transfer. The decoder may present
-a tone at most once every three cycles on average, and the block may hold
-``dec_ready`` low at any time.
+the block, is held with its data until the transfer. The decoder may offer a
+tone in any cycle, and may withdraw or change a tone that has not been taken.
+The block may hold ``dec_ready`` low at any time. The figures of the Hati-SVT
+specification, section 6, assume one tone every three cycles.
 
 2 Ingress word
 ==============
@@ -84,7 +85,8 @@ Bits        Field        Meaning
 147         sta_a_valid  slot a carries a station
 150:148     sta_b        station of slot b
 151         sta_b_valid  slot b carries a station
-163:152     tone         tone index, 0 to 3983 in a 320 MHz symbol
+163:152     tone         tone index, 0 to 3983 in a 320 MHz symbol, and
+                         3984 to 4095 are handled like any other index
 167:164     segment      20 MHz segment of the tone, 0 to 15
 =========== ============ ===========================================
 
@@ -126,7 +128,7 @@ Offset Name        Type Reset     Function
 ====== =========== ==== ========= ============================================
 0x000  CTRL        RW   0         bit 0: enable
 0x004  MU          RW   0x40      bits 7:0: NLMS step, value/256
-0x008  FLUSH       W    0         bits 7:0: station mask; a write flushes those stations
+0x008  FLUSH       W    0         bits 7:0: stations to flush, reads 0
 0x00C  STATUS      RO   0         bit 0: busy, bit 1: core in reset
 0x010  TONES       RO   0         tones forwarded to the partitions
 0x014  GROUPS      RO   0         groups closed by their last tone
@@ -144,7 +146,9 @@ quadrature part, each a signed fraction with 10 fraction bits. Every word
 resets to 1 + 0j (``0x0000_0400``). Software writes a segment's four words in
 antenna order. Writes to antennas 0 to 2 go to a staging register, and the
 write to antenna 3 copies the staged words and itself into the table in one
-cycle. A read returns the table, never the staging register.
+cycle. Strobes of a write to antennas 0 to 2 apply to the staging register. A
+write to antenna 3 commits the staged words whatever its strobes. A read
+returns the table, never the staging register.
 
 The counters are 32 bits wide, wrap, and count in the core clock domain. They
 are cleared by the core reset and read as zero while it is asserted. The
@@ -156,21 +160,24 @@ A read of STATUS or of a counter returns the value as it stands after the
 the next ``clk`` edge, at which ``axi_clk_out`` falls, and the data is
 presented with ``s_axi_rvalid`` one ``clk`` edge later.
 
-Each counter is updated on a fixed ``clk`` edge after its port event, given
-in the following table for a tone that reaches an idle ingress and an idle
-partition. A count updated on edge ``A`` is included in a read whose AR
-handshake is on edge ``A``, and one updated on edge ``A + 1`` is not.
+Each counter is updated on a fixed ``clk`` edge after the transfer of its
+tone at ``dec_`` or its vector at ``pre_``, given in the following table for a
+tone that reaches an idle ingress and an idle partition. A count updated on
+edge ``A`` is included in a read whose AR handshake is on edge ``A``, and one
+updated on edge ``A + 1`` is not.
 
 ========= =================================================== =============
-Counter   Port event                                          Update edge
+Counter   Event                                               Update edge
 ========= =================================================== =============
-TONES     tone taken at ``dec_`` with the enable set          event + 3
-DROPPED   tone taken at ``dec_`` with the enable clear        event + 3
-GROUPS    last tone taken at ``dec_``                         event + 6
-DROPPED   tone left out, taken at ``dec_``                    event + 6
-CONFLICTS tone whose two slots name one station               event + 6
-ABORTS    tone that aborts the open group                     event + 6
-VECTORS   vector taken at ``pre_``                            event + 2
+TONES     tone forwarded to its partition (the enable set as  ``dec_`` + 3
+          it leaves the ingress)
+DROPPED   tone discarded at the ingress (the enable clear as  ``dec_`` + 3
+          it leaves)
+GROUPS    last tone of a group                                ``dec_`` + 6
+DROPPED   tone left out                                       ``dec_`` + 6
+CONFLICTS tone whose two slots name one station               ``dec_`` + 6
+ABORTS    tone that aborts the open group                     ``dec_`` + 6
+VECTORS   vector sent                                         ``pre_`` + 2
 ========= =================================================== =============
 
 Under load a tone that waits in the ingress or in its partition's tone queue
@@ -179,9 +186,10 @@ writes the floored entry, which follows the group's close by a number of
 cycles that depends on the refresh. Its update edge is not specified.
 
 A write to FLUSH clears every entry of the stations in its mask, in all 32
-local groups of every partition. CTRL, MU and the calibration table are
-sampled by the core as they are used, so a change takes effect at the next
-tone, group or refresh that reads it.
+local groups of every partition. A write to FLUSH acts only when byte 0 is
+strobed. CTRL, MU and the calibration table are sampled by the core as they
+are used, so a change takes effect at the next tone, group or refresh that
+reads it.
 
 5 Collisions and order
 ======================
@@ -189,35 +197,53 @@ tone, group or refresh that reads it.
 Where requests can meet on one address or resource, the outcome is as the
 following table gives.
 
-=========================================== =================================================
-Case                                        Outcome
-=========================================== =================================================
-AXI read and write to one address accepted  The read returns the value from before the write.
-in one cycle
-Write address and write data                Both are accepted in one cycle, once both are
-                                            valid and no write response is pending.
-Calibration write while groups are in       A group uses the complete old or the complete
-flight                                      new set of its segment, whichever the table held
-                                            when its last tone passed the distributor.
-Flush against an open group, or a closed    A flushed station's slot writes nothing back and
-group whose refresh has not written back    sends no vector. Its entries stay invalid.
-Flush after a group's write-back            The vector already written is still sent.
-Both slots of a tone name one station       Slot b is ignored for that tone and the tone is
-                                            counted as a conflict.
-A tone names a station outside the group's  The tone is left out of the gradient and the
-pair                                        power, and counted as dropped.
-A tone of another local group, or with      The open group is aborted and counted. It writes
-``tone[3:0]`` not above the previous tone   nothing and sends no vector. The tone opens a
-of the open group                           new group.
-Enable cleared while groups are open        Every open group whose refresh has not started is
-                                            aborted. Tones accepted while the enable is low
-                                            are discarded and counted as dropped.
-Egress under backpressure                   Vectors of one partition leave in the order of
-                                            their groups, slot a before slot b. The order
-                                            between partitions follows section 5.1. No
-                                            vector is lost or repeated.
-MU written during a group                   The refresh uses the value read when it starts.
-=========================================== =================================================
++--------------------------------------------+------------------------------------------------------+
+| Case                                       | Outcome                                              |
++============================================+======================================================+
+| AXI read and write to one address accepted | The read returns the value from before the write. A  |
+| in one cycle                               | read accepted with the antenna-3 write of its        |
+|                                            | segment returns the table from before the commit.    |
++--------------------------------------------+------------------------------------------------------+
+| Write address and write data               | Both are accepted together at the ``axi_clk`` edge   |
+|                                            | after the one at which both are valid with no write  |
+|                                            | response pending.                                    |
++--------------------------------------------+------------------------------------------------------+
+| Calibration write while groups are in      | A group uses the complete old or the complete new    |
+| flight                                     | set of its segment, whichever the table held when    |
+|                                            | its last tone passed the distributor. A tone that    |
+|                                            | does not wait passes the distributor one ``clk``     |
+|                                            | edge after its transfer at ``dec_``, and an          |
+|                                            | antenna-3 write reaches the table two ``clk`` edges  |
+|                                            | after its handshake.                                 |
++--------------------------------------------+------------------------------------------------------+
+| Flush against an open group, or a closed   | A flushed station's slot writes nothing back and     |
+| group whose refresh has not written back   | sends no vector. Its entries stay invalid.           |
++--------------------------------------------+------------------------------------------------------+
+| Flush after a group's write-back           | The vector already written is still sent.            |
++--------------------------------------------+------------------------------------------------------+
+| Both slots of a tone name one station      | Slot b is ignored for that tone and, while the       |
+|                                            | enable is set, the tone is counted as a conflict.    |
++--------------------------------------------+------------------------------------------------------+
+| A tone names a station outside the group's | The tone is left out of the gradient and the power,  |
+| pair                                       | and counted as dropped.                              |
++--------------------------------------------+------------------------------------------------------+
+| A tone of another local group, or with     | The open group is aborted and counted. It writes     |
+| ``tone[3:0]`` not above the previous tone  | nothing and sends no vector. The tone opens a new    |
+| of the open group                          | group.                                               |
++--------------------------------------------+------------------------------------------------------+
+| Enable cleared while groups are open       | Every open group whose refresh has not started is    |
+|                                            | aborted. A tone that leaves the ingress, or is taken |
+|                                            | from its partition's queue, while the enable is low  |
+|                                            | is discarded and counted as dropped.                 |
++--------------------------------------------+------------------------------------------------------+
+| Egress under backpressure                  | Vectors of one partition leave in the order of their |
+|                                            | groups, slot a before slot b. The order between      |
+|                                            | partitions follows section 5.1. No vector is lost or |
+|                                            | repeated.                                            |
++--------------------------------------------+------------------------------------------------------+
+| MU written during a group                  | The group's refresh uses the value read when it      |
+|                                            | starts, for both slots.                              |
++--------------------------------------------+------------------------------------------------------+
 
 A group that straddles a resource-unit edge, so that its stations change
 inside the group, updates only the pair fixed by its first tone that names a
@@ -297,7 +323,22 @@ axi_rst_n  Returns CTRL, MU and the calibration table to their reset values,
            drops any response not yet taken. The core keeps running.
 ========== ====================================================================
 
-No port accepts a transfer while the logic behind it is in reset. The AXI
-clock keeps running during a reset of either domain alone. While both resets
-are asserted it stops low, and it restarts two core cycles before either
-domain leaves reset, so every AXI register sees an ``axi_clk`` edge in reset.
+No port accepts a transfer while the logic behind it is in reset. The core
+takes a tone from 8 cycles, and the AXI domain a request from 10 or 11 cycles,
+after its pin is first sampled high. Each domain leaves reset at most 12
+cycles of ``clk`` after its pin rises. From the fall of ``rst_n`` until then
+the decoder, and from the fall of ``axi_rst_n`` until then the AXI master,
+must be held in reset, or offer no transfer and take no response, because a
+transfer in that time may be taken and lost.
+
+With ``rst_n`` low for 4 cycles, a tone taken at the edge that first samples
+the pin high is cleared by the reset, which reaches the core a few cycles
+later. With ``axi_rst_n`` low for 4 cycles, a read offered in the cycle after
+the pin is sampled high is accepted two edges later and never answered.
+
+The AXI clock keeps running during a reset of either domain alone. While both
+resets are asserted it stops low, and the AXI outputs keep their values until
+it restarts. The clock restarts two core cycles before either domain leaves
+reset, so every AXI register sees an ``axi_clk`` edge in reset, and the AXI
+outputs from before a joint reset are still present at the first rising edge
+of ``axi_clk_out``.

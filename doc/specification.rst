@@ -92,11 +92,11 @@ stored as local group ``l = g div 8`` in partition
 
 The deal is round-robin within every block of eight groups, and its first
 partition advances by one from block to block. A partition's successive groups
-are therefore at least seven groups (336 cycles at the maximum rate) apart,
-also across the end of a symbol, where plain ``g mod 8`` would give group 248
-and the next symbol's group 0 to one partition back to back. The egress
-restores ``g = 8 l + ((p - l) mod 8)``. A partition holds 8 stations by 32
-local groups, 256 entries, at address ``{station[2:0], l[4:0]}``.
+are therefore at least seven groups (336 cycles at one tone every 3 cycles)
+apart, also across the end of a symbol, where plain ``g mod 8`` would give
+group 248 and the next symbol's group 0 to one partition back to back. The
+egress restores ``g = 8 l + ((p - l) mod 8)``. A partition holds 8 stations by
+32 local groups, 256 entries, at address ``{station[2:0], l[4:0]}``.
 
 2.2 Distributor
 ---------------
@@ -135,9 +135,10 @@ a partition while an earlier last tone is still in that partition's queue,
 because the partition holds one calibration set at a time. In normal traffic
 neither wait occurs.
 
-While the enable is low, tones are accepted and discarded, and each counts as
-dropped. The tone bus passes one register stage (``svt_strip_stage``) at the
-centre of each column on its way to the column's two partitions.
+While the enable is low, tones are still accepted, and a tone that leaves the
+port register with the enable clear is discarded and counted as dropped. The
+tone bus passes one register stage (``svt_strip_stage``) at the centre of each
+column on its way to the column's two partitions.
 
 3 Partition
 ===========
@@ -167,7 +168,10 @@ follows.
    the group is counted. Its active slots are then refreshed (section 4.3).
 
 When the enable is low, the open group is aborted unless its refresh has
-started, and every tone taken from the queue is dropped and counted.
+started, and every tone taken from the queue is dropped and counted. A group's
+refresh starts when its last tone is taken, so a closed group is never aborted
+by the enable. Tones dropped while the enable is low count in DROPPED alone,
+also when both slots name one station.
 
 Every tone taken into the open group counts towards its 16 tones, whether it
 is used or left out (rule 4). The 16-tone bound of rule 2 is the partition's
@@ -358,11 +362,12 @@ partition pipeline delays the reset without shortening it.
 6 Pipeline and latency
 ======================
 
-Ingress carries at most one tone every 3 cycles. With ``NUM_CMUL = 4`` the
-partition takes 4 cycles a tone, so a group's last tone waits behind up to 15
-cycles of queued work. The following budget runs from the last tone's transfer
-at ``dec_`` to the last vector's transfer at ``pre_``. It must hold with no
-contention, at the end of a symbol and across two back-to-back symbols.
+The figures of this section assume one tone every 3 cycles at the decoder port.
+With ``NUM_CMUL = 4`` the partition takes 4 cycles a tone, so a group's last
+tone waits behind up to 15 cycles of queued work. The following budget runs
+from the last tone's transfer at ``dec_`` to the last vector's transfer at
+``pre_``. It must hold with no contention, at the end of a symbol and across
+two back-to-back symbols.
 
 =========================================================== ======
 Segment                                                     Cycles
@@ -487,12 +492,12 @@ Traffic has stopped at the ``clk`` edge T0 of the last transfer on the
 decoder, precoder and AXI ports, provided that the last tone dealt to each
 partition was the last tone of its group (position 15) and that every group
 has been answered. The busy bit of STATUS then reads 0 from cycle T0 + 2 on.
-A flush counts as traffic until its write response is taken. Cycle T0 + N is
-the cycle that follows edge T0 + N, and a gate is closed when its enable
-register (the ICG enable) is low. The limits hold in functional mode, for
-traffic that stops at least 10 cycles after both reset pins have risen,
-because every gate is held open until the reset has passed the synchronizer
-and the reset pipe.
+AXI reads do not count as traffic for the busy bit. A flush counts as traffic
+until its write response is taken. Cycle T0 + N is the cycle that follows
+edge T0 + N, and a gate is closed when its enable register (the ICG enable)
+is low. The limits hold in functional mode, for traffic that stops at least
+10 cycles after both reset pins have risen, because every gate is held open
+until the reset has passed the synchronizer and the reset pipe.
 
 The following table gives the cycle from which each gate must stay closed
 until the next request.
@@ -651,11 +656,18 @@ group_rules      every open-group rule of section 3.1, including a cut-off
                  group restarted with other stations and the enable cleared
 numerics         a receive chain at zero, a zero calibration coefficient, a
                  small MU, the floor, saturation and MU of zero
-flush            a flush in mid-group, then a restart from zero
+flush            a flush in mid-group, then a restart from zero; a flush of
+                 slot b's station that reaches the partition in the cycle of
+                 the pair decision, and one edge before and after it, for a
+                 pair fixed by the first tone, by a later tone, by a restart
+                 and by a tone of another local group
 axi              every register, byte strobes, unmapped addresses and the
                  calibration staging rule in traffic; counter reads timed on
                  the update edge and one edge before it
-reset_core       core reset alone in mid-traffic, a tone in the first cycle after
+reset_core       core reset alone in mid-traffic, a tone in the first cycle after;
+                 every counter, FLUSH and four unlisted addresses read during
+                 a core reset of 120 cycles, then STATUS, CTRL, MU and the
+                 calibration table in a second one
 reset_axi        AXI reset alone in mid-traffic, an access in the first cycle after
 reset_both       both resets at the minimum length, with each pin first and at
                  each phase of ``axi_clk``, from a random start state
@@ -677,7 +689,7 @@ requires every status output, ``vo_valid`` and ``ti_credit`` to stay low for
 calibration, holds ``vo_ready`` low for long and random stretches, and
 compares every vector, each event count at twelve checkpoints and at the end,
 and the credits. ``make check-part-bench`` runs it in the simulator on the RTL
-and on the RTL of release 1.0, which must fail.
+and on a copy whose group bound is cut off, which must fail.
 
 Every run checks the merge bound of the interface specification (section
 5.1) between the two vectors of each refresh, and fails if its case holds
