@@ -31,6 +31,20 @@ set eco_setup_margin 40
 set eco_drc_report   $build_dir/reports/eco_setup_drc.rpt
 if {![stage_hook top_eco_setup]} { error "the routed repair of this stage needs the layout tool's hook" }
 
+# ---------------------------------------------------------------- test nets
+
+# scan_mode and scan_en are constant under the case analysis of every
+# mode, so the timer carries no slew on their trees and no repair sees
+# them, while the sign-off holds those nets to the slew limit as they are
+# driven. Their case analysis is lifted here and only the limits are
+# repaired, with setup and hold left alone.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+set eco_drc_report $build_dir/reports/eco_test_nets_drc.rpt
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_test_nets_before.txt
+if {![stage_hook top_eco_test_nets]} { error "the routed repair of the test nets needs the layout tool's hook" }
+report_check_types -max_slew -max_capacitance -violators > $build_dir/reports/eco_test_nets_after.txt
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
 # ---------------------------------------------------------------- fill
 
 set fill_masters {}

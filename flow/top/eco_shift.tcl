@@ -36,6 +36,13 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift
 # The layout tool's routed repair does it (tools/hooks/top_eco_shift.tcl).
 set_routing_layers -signal M2-M7 -clock M2-M7
 set eco_hold_margin 10
+
+# The AXI reset register feeds the calibration table, whose shift hold
+# needs padding, and the read paths into the core snapshot and read data,
+# which are the top's closest setup paths in functional mode. A delay cell
+# on its output net took 86 ps from those paths, so the net is kept as it
+# is and the padding goes behind the table's own reset inverter.
+set_dont_touch [get_nets -of_objects [get_pins {u_clock_reset.axi_reset_n$_DFFE_PP_/QN}]]
 set eco_drc_report  $build_dir/reports/eco_shift_drc.rpt
 if {![stage_hook top_eco_shift]} { error "the routed repair of this stage needs the layout tool's hook" }
 
