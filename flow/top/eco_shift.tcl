@@ -37,12 +37,24 @@ report_checks -path_delay min -group_path_count 5 > $build_dir/reports/eco_shift
 set_routing_layers -signal M2-M7 -clock M2-M7
 set eco_hold_margin 10
 
-# The AXI reset register feeds the calibration table, whose shift hold
-# needs padding, and the read paths into the core snapshot and read data,
-# which are the top's closest setup paths in functional mode. A delay cell
-# on its output net took 86 ps from those paths, so the net is kept as it
-# is and the padding goes behind the table's own reset inverter.
-set_dont_touch [get_nets -of_objects [get_pins {u_clock_reset.axi_reset_n$_DFFE_PP_/QN}]]
+# Nets that functional paths close to failing at SS run through are kept
+# as they are (their list comes from the previous stage). The AXI reset
+# register feeds both the calibration table, whose shift hold needs
+# padding, and the read paths into the core snapshot, and a delay cell on
+# the shared nets took about 90 ps from those paths.
+set critical_file [open $build_dir/reports/setup_critical_nets.txt]
+set critical_names [dict create]
+foreach name [split [string trim [read $critical_file]] \n] { dict set critical_names $name 1 }
+close $critical_file
+set critical_nets {}
+foreach net [get_nets *] {
+    if {[dict exists $critical_names [get_full_name $net]]} { lappend critical_nets $net }
+}
+if {[llength $critical_nets] != [dict size $critical_names]} {
+    error "[dict size $critical_names] critical nets listed, [llength $critical_nets] found"
+}
+set_dont_touch $critical_nets
+puts "eco_shift: [llength $critical_nets] nets kept"
 set eco_drc_report  $build_dir/reports/eco_shift_drc.rpt
 if {![stage_hook top_eco_shift]} { error "the routed repair of this stage needs the layout tool's hook" }
 
