@@ -31,7 +31,7 @@ File                          Content                                           
 ``svt_part_<c>.lib``          timing model of corner ``<c>``                       views stage, one session a corner
 ``svt_part.v``                netlist, without tap, fill and decap cells           views stage
 ``svt_part_<c>.spef``         parasitics of corner ``<c>``                         partition's sign-off run
-``svt_part_{func,shift}.sdc`` stand-alone constraints of each mode                 hand-off constraints stage
+``svt_part_<m>_<c>.sdc``      stand-alone constraints of mode ``<m>`` at ``<c>``   hand-off constraints stage
 ============================= ==================================================== ==========================
 
 The following table lists the files of the top's folder, ``hati_svt``.
@@ -44,7 +44,8 @@ File                            Content                                         
 ``hati_svt_<c>.lib``            timing model of corner ``<c>``                  views stage, one session a corner
 ``hati_svt.v``                  netlist down to the partition instances         views stage
 ``hati_svt_<c>.spef``           parasitics of corner ``<c>``, to the partitions top's sign-off run
-``hati_svt_{func,shift}.sdc``   stand-alone constraints of each mode            hand-off constraints stage
+``hati_svt_<m>_<c>.sdc``        stand-alone constraints of mode ``<m>`` at      hand-off constraints stage
+                                corner ``<c>``
 ``tap_arrival_{slow,fast}.txt`` arrival at each partition tap and at the top's  tap report, one session a corner
                                 leaves, with their spread
 ``htree.tcl``                   the script that builds the H-tree               top's H-tree stage
@@ -58,7 +59,8 @@ File                            Content                                         
 ``integration.rst``             these notes                                     repository
 =============================== =============================================== =================================
 
-The corner ``<c>`` is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF). The
+The corner ``<c>`` is ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF), and
+the mode ``<m>`` is ``func`` or ``shift``. The
 two scripts run inside the repository's layout flow, whose common settings
 they read, and are delivered as the record of how the tree was built and
 measured. The text files of the flat timing and idle-power checks hold the
@@ -74,13 +76,15 @@ the scan arcs, and the chip's constraints hold them by case analysis as the
 constraints of each mode do. The top's timing model times each partition
 by the partition's model of the same corner.
 
-The constraints of each mode stand alone. Their port budgets are plain
-numbers, counted from the mean clock arrival at the registers of the signed
-layout at SS, and a comment in each file names the register that gives the
-arrival. ``make check-handoff-sdc`` reads each of them in a fresh timing
-session with the delivered netlist, models and SPEF alone, and the kit's
-libraries, and compares the worst setup and hold slack at SS with the
-sign-off run's. The kit's clock gates carry a condition on ``ENA`` and
+The constraints of each mode and corner stand alone. Their port budgets
+are plain numbers, counted from the mean clock arrival at the registers of
+the signed layout as timed at that corner, and a comment in each file names
+the register that gives the arrival. The clock insertion differs by about
+200 ps between SS and FF, so a file must be used at its own corner only.
+``make check-handoff-sdc`` reads each of them in a fresh timing session
+with the delivered netlist, the models and SPEF of its corner and the
+kit's libraries of that corner alone, and compares the worst setup and
+hold slack with the sign-off run's figures of that mode and corner. The kit's clock gates carry a condition on ``ENA`` and
 ``SE`` on their ``CLK`` to ``GCLK`` delay arcs, and with ``SE`` held high in
 shift mode OpenSTA then passes no clock edge through a gate and leaves every
 register behind it untimed. The check therefore reads the sequential
@@ -100,21 +104,6 @@ stub the obstructions are the drawn metal of the abstract written without
 merging. Elsewhere the merged obstructions stand unchanged. A chip that
 places ``hati_svt`` needs neither partition abstract.
 
-Release 1.1 changes the partition by one ECO on its signed 1.0 layout, which
-adds the group bound of the Hati-SVT specification (section 3.1). The new
-unit's 33 cells, the 15 inverters that join it to the registers of the
-layout and one inverter in its scan chain stand beside the group logic, and
-its five flip-flops join the scan chain and the clock leaf of that logic.
-No other cell moved. The die, the pins and
-their order are those of release 1.0, and the top keeps its 1.0 layout,
-which was built with the 1.0 abstract. The ECO's wires change the
-abstract's obstructions inside the partition only, on M1 to M5 within
-x = 26.4 to 33.2 um and y = 54.2 to 83.1 um. ``make check-eco-abstract``
-finds no wire of the top within 0.2 um of a new shape at any of the eight
-placements. ``svt_part.lef`` is the abstract of release 1.1 as its views
-stage wrote it, and ``svt_part_top.lef`` is still made from the abstracts of
-release 1.0, with which the top was laid out.
-
 The partition bounds each of its groups at 16 tones on its own. A tone that
 would be the 17th of the open group aborts that group, which is counted,
 and opens a new group, as a tone with the restart flag does. Every tone
@@ -127,10 +116,8 @@ The following figures rest on estimates. The SRAMs are the kit's
 (section 4.4), so every path through an SRAM is an estimate, and the IR
 drop takes assumed SRAM power (section 6.2). The partition's timing models
 are characterized on the views stage's own extraction, which differs from
-the sign-off's: on it the partition's functional setup slack at SS reads
-16.9 ps where 30.7 ps was signed. The boundary between the levels is
-therefore proved by flat timing on the sign-off's extraction of both
-levels (Hati-SVT specification, section 11, and ``placements.txt``).
+the sign-off's. The boundary between the levels is therefore proved by
+flat timing on the sign-off's extraction of both levels (Hati-SVT specification, section 11, and ``placements.txt``).
 
 2 Clocks and resets
 ===================
