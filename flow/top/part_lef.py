@@ -20,7 +20,11 @@
 #     where its stub ends, at the via into the partition;
 #   - within a window 0.2 um round each pin and its stub, the obstructions
 #     are the drawn shapes of the other nets;
-#   - outside the windows the merged obstructions stand, cut at the windows.
+#   - outside the windows the merged obstructions stand, cut at the windows;
+#   - each window is also an obstruction on the cut layer below the pin
+#     layer, because the partition may drop its via right at the pin (the
+#     abstract holds no cut shapes) and a via of the top beside it breaks
+#     the cut spacing.
 #
 # Other layers keep the merged obstructions. The output states the counts,
 # and the script stops if no pin is found or a pin's metal runs too far.
@@ -174,6 +178,14 @@ for layer, box in exact_obs:
 for layer in layers:
     if layer not in order:
         order.append(layer)
+CUT_BELOW = {"M2": "V1", "M3": "V2", "M4": "V3", "M5": "V4", "M6": "V5", "M7": "V6"}
+cut_windows = 0
+for layer in sorted(layers):
+    cut = CUT_BELOW[layer]
+    obstructions.setdefault(cut, []).extend(windows[layer])
+    cut_windows += len(windows[layer])
+    if cut not in order:
+        order.append(cut)
 band = max(depth.values())
 
 # ---------------------------------------------------------------- write
@@ -207,6 +219,6 @@ for line in merged_lines:
 open(target, "w").write("\n".join(out))
 stubs = sum(len(boxes) for boxes in extension.values())
 print("part_lef: %d edge pins on %s, %d stub shapes joined to them, windows up to %.3f um deep "
-      "with %d drawn obstructions, %d merged obstructions kept or cut"
+      "with %d drawn obstructions, %d merged obstructions kept or cut, %d windows on the cut layer below"
       % (len(edge), " ".join(sorted(layers)), stubs, band, kept_exact,
-         sum(len(boxes) for boxes in obstructions.values()) - kept_exact))
+         sum(len(boxes) for boxes in obstructions.values()) - kept_exact - cut_windows, cut_windows))
