@@ -157,10 +157,13 @@ H4   The hand-off set lacked the partition abstract that    low      Both abstra
 =================
 
 A reading of release 1.0 against its own list of open items found the
-weaknesses in the following table. None changed the RTL or the layout.
-The fix of each of L1 to L4 is a test, a proof or a check that was first
-seen to fail on a damaged input, that of L5 and L6 is a run, and L7 and L8
-changed the hand-off set and the notes.
+weaknesses L1 to L8 in the following table, none of which changed the RTL
+or the layout. The fix of each of L1 to L4 is a test, a proof or a check
+that was first seen to fail on a damaged input, that of L5 and L6 is a run,
+and L7 and L8 changed the hand-off set and the notes. Tests of later
+releases at the block's ports, and a reading of their constraints and
+checks against the requirements, found L9 to L14. The fixes of L9 to L11
+changed the RTL, and each has a test that fails on the RTL before it.
 
 ==== ====================================================== ======== ================================================= ================================================
 Item Failing case                                           Severity Fix                                               Covered by
@@ -200,6 +203,20 @@ L9   ``svt_part`` alone accepted a group of more than 16    medium   Specificati
      6.4). The partition testbench fails on the 1.0 RTL
      with 6 aborts where 22 are due and 73 of 149
      vectors wrong.
+L10  Counters, FLUSH and unlisted addresses read 0x2       medium   Only STATUS takes its reset word in the read      ``reset_core`` run: 12 reads during a core reset
+     instead of zero during a core reset.                            copy; every other core-domain address reads zero  (fails on the 1.1 RTL), run 024
+                                                                     (``svt_axi_regs``).
+L11  A flush of slot b's station that reached a partition   medium   Both slots sample their entry-valid bits in the   ``flush`` run: flushes at the pair decision and
+     in the cycle of the pair decision zeroed b's estimate           cycle of the pair decision (``part_store``).      one edge either side, four ways of fixing the
+     in a's update and also marked slot b.                                                                             pair (fails on the 1.1 RTL), run 024
+L12  The hand-off constraints held at SS alone, so an FF    medium   One file a mode and corner, and a check that      ``make check-handoff-sdc`` (run 024), seen to
+     hold run on them moved every -min budget by about               compares setup and hold at SS, TT and FF.         fail on the SS file at FF
+     190 ps.
+L13  The Makefile read release 1.0's RTL from the           medium   The partition is laid out from ``rtl/``, and CI   ``make ci``, run 024
+     repository's history, and CI synthesized and                    places and proves that RTL.
+     proved that RTL, not the delivered one.
+L14  Idle power was read at TT, not at the corner of the    medium   Both windows read at SS, 0.63 V and 100 C, with   ``make check-idle-power`` (run 024), seen to
+     targets.                                                        the leakage share reported.                       stop on the TT libraries
 ==== ====================================================== ======== ================================================= ================================================
 
 6 Checked and sound

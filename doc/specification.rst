@@ -36,24 +36,25 @@ the interface document. This document covers how the block produces them.
 --------
 
 The requirements estimate 27,000 cells a partition and 15,000 at the top,
-about 231,000 in all. The first synthesis, with ``NUM_CMUL`` at its smallest
-setting of 4, corrected the plan to the sizes in the following table. The
-24 SRAMs are placed in addition. Nothing was added to reach a size, and no
+about 231,000 in all. Synthesis with ``NUM_CMUL`` at its smallest setting
+of 4 corrects the plan to the sizes in the following table, which are
+those of the sign-off runs of run 024. The 24 SRAMs are placed in
+addition. Nothing was added to reach a size, and no
 function was left out to cut one.
 
 ============ =============== ============== =============
 Level        Estimate        Synthesis      Ratio
 ============ =============== ============== =============
-svt_part     27,000          37,018         1.37
-hati_svt     15,000          20,846         1.39
-All levels   231,000         317,000        1.37
+svt_part     27,000          36,572         1.35
+hati_svt     15,000          20,746         1.38
+All levels   231,000         313,000        1.36
 ============ =============== ============== =============
 
 The limits of both levels plan twice the estimate as a ceiling on the cell
 count, because synthesis settings alone move a count by half.
 
-The synthesis cell report of the partition splits its cells by unit as the
-following table gives. The four complex multipliers and the refresh unit
+The synthesis cell report of the partition in run 024 splits its cells by
+unit as the following table gives. The four complex multipliers and the refresh unit
 (the reciprocal, square root and normalizers of section 4.3) take half the
 partition. The MAC holds the eight squarers of ``p_s`` beside the error and
 gradient datapath, and the store holds the 256 entry-valid flip-flops with
@@ -62,22 +63,21 @@ their set and flush logic.
 ==================================== =========== ===========================
 Unit                                 Cells       Module
 ==================================== =========== ===========================
-Complex multipliers, 4               8,320       ``part_cmul``
-Refresh                              9,225       ``part_refresh``
-Dividers and square root             2,097       ``part_divider``, ``part_isqrt``
-MAC with the squarers                6,955       ``part_mac``
-Tone queue                           4,916       ``part_tone_queue``
-Store with the valid flip-flops      1,182       ``part_store``
-Egress                               670         ``part_egress``
-SRAM wrappers                        641         ``svt_sram_*``
-Group control                        42          ``part_group``
-Port registers and pipeline          2,973       ``svt_part``
-Total                                37,021      three of them SRAM macros
+Refresh, dividers and square root    11,231      ``part_refresh``, ``part_divider``, ``part_isqrt``
+Complex multipliers, 4               8,207       ``part_cmul``
+MAC with the squarers                7,042       ``part_mac``
+Tone queue                           4,898       ``part_tone_queue``
+Store, valid flip-flops, SRAMs       1,664       ``part_store``, ``svt_sram_*``
+Egress                               671         ``part_egress``
+Group control and bound              65          ``part_group``, ``part_group_bound``
+Port registers and pipeline          2,794       ``svt_part``
+Total                                36,572      three of them SRAM macros
 ==================================== =========== ===========================
 
-At the top the calibration table takes 5,022 cells, the distributor 2,601,
-the four strip stages 4,860, the egress with its column and port skids
-3,654, the AXI registers 1,347 and their seven event counters 946.
+In the same synthesis of the top, the calibration table takes 5,028 cells,
+the distributor 2,524, the four strip stages 4,854, the egress with its
+column and port skids 3,650, the AXI registers 1,343 and their seven event
+counters 942.
 
 2 Tone distribution
 ===================
@@ -605,32 +605,25 @@ The flat timing of both levels, with every partition instance on the
 parasitics of the partition's sign-off run and the top on its own, proves
 the budgets at every placement. The following table gives the worst slack
 of the paths through each placement's pins, by mode and corner, in run
-023, the release run of release 1.1.
+024.
 
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 Placement Func     Func     Func     Func     Shift    Shift    Shift    Shift
           setup SS hold SS  setup FF hold FF  setup SS hold SS  setup FF hold FF
 ========= ======== ======== ======== ======== ======== ======== ======== ========
-u_part0   69.7     62.4     476.6    33.8     4461.0   61.6     4709.0   32.8
-u_part1   98.7     62.1     510.2    26.9     4455.7   61.4     4710.1   25.9
-u_part2   161.9    69.8     540.3    32.4     4466.6   69.0     4700.7   31.4
-u_part3   91.9     55.7     495.9    28.7     4450.9   55.0     4695.9   27.7
-u_part4   72.8     64.6     479.4    29.7     4416.1   63.8     4686.9   28.6
-u_part5   112.1    56.6     531.5    26.4     4434.9   55.9     4709.1   25.3
-u_part6   155.8    66.8     536.4    31.4     4408.2   66.1     4670.1   30.4
-u_part7   94.3     58.1     498.4    26.6     4474.3   57.4     4692.2   25.5
+u_part0   88.4     59.5     500.2    27.6     4506.4   59.9     4715.2   27.5
+u_part1   151.8    55.5     552.0    19.3     4458.1   55.9     4700.4   19.2
+u_part2   168.8    58.8     524.9    27.3     4471.2   59.3     4720.1   27.2
+u_part3   108.8    70.4     470.4    35.5     4514.0   70.8     4737.8   35.4
+u_part4   151.7    71.6     508.5    30.9     4489.0   72.1     4697.0   30.8
+u_part5   183.6    66.3     559.2    29.4     4473.3   66.7     4701.1   29.3
+u_part6   173.2    69.9     522.8    34.7     4461.8   70.3     4722.6   34.6
+u_part7   107.0    69.8     468.7    38.8     4459.3   70.3     4715.7   38.7
 ========= ======== ======== ======== ======== ======== ======== ======== ========
 
 Every figure is in ps and positive. The worst boundary setup at SS is
-69.7 ps (``u_part0``) and the worst boundary hold at FF 26.4 ps in
-functional mode and 25.3 ps in shift mode (``u_part5``). Against release 1.0
-(run 021) the functional setup at SS fell at four placements, by up to
-39.4 ps at ``u_part3``, and the setup figures at FF and in shift mode moved
-by up to 24.0 ps either way. The hold figures moved by 1.0 ps or less. The
-paths behind the changes were not traced. The ECO added one path from a
-pin, from ``rst_n`` through the reset of the new group bound unit, whose
-slack at SS in the layout tool's own timing of the partition is 40.6 ps
-against the budget of the pin.
+88.4 ps (``u_part0``), and the worst boundary hold at FF 19.3 ps in
+functional mode and 19.2 ps in shift mode (``u_part1``).
 
 12 Verification
 ===============
