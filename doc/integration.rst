@@ -279,25 +279,24 @@ Chains ``20p`` to ``20p + 19`` run through partition ``u_part<p>`` (p = 0
 to 7), and chains 160 to 177 through the top's own registers, which are
 stitched in the layout. A chain holds at most 400 flip-flops and stays
 inside one level. The kit's scan flip-flop has only an inverted output, and
-a chain of odd length ends in an inverter. The five flip-flops that the ECO
-of release 1.1 added to one chain of each partition are followed by an
-inverter of their own. Every chain therefore passes its data unchanged.
+a chain of odd length ends in an inverter. Every chain therefore passes
+its data unchanged.
 
-The scan checks of run 023, the release run of release 1.1, on the signed
-layouts gave the figures in the following table. The shift simulation ran
+The scan checks of run 024 on the signed layouts gave the figures in the
+following table. The shift simulation ran
 every chain of the stitched netlists of both levels together.
 
 ======================================================= ===============
-Figure                                                  Run 023
+Figure                                                  Run 024
 ======================================================= ===============
 chains                                                  178
-longest chain, in a partition                           351 flip-flops
+longest chain, in a partition                           347 flip-flops
 longest chain of the top                                343 flip-flops
-bits compared at ``scan_out`` in the shift simulation   69,544
+bits compared at ``scan_out`` in the shift simulation   68,120
 mismatches                                              0
 ======================================================= ===============
 
-A full load therefore takes 351 shift cycles, or 3.51 us at the shift
+A full load therefore takes 347 shift cycles, or 3.47 us at the shift
 period of 10 ns.
 
 4 Physical
@@ -388,13 +387,13 @@ figures hold for a chip that feeds the M9 straps in this pattern.
 
 The static IR-drop limit of 3% of the supply is split between the levels,
 because their drops add. The following table gives the split and the drops
-measured in run 023, the same as in run 021.
+measured in run 024.
 
 ============ ========= ================================================= ===========
-Level        Limit     Measured from                                     Run 023
+Level        Limit     Measured from                                     Run 024
 ============ ========= ================================================= ===========
-``hati_svt`` 2.0%      the bumps, to the partitions' pins and top cells  1.22%
-``svt_part`` 1.0%      the partition's M5 pins                           0.11%
+``hati_svt`` 2.0%      the bumps, to the partitions' pins and top cells  1.21%
+``svt_part`` 1.0%      the partition's M5 pins                           0.12%
 ============ ========= ================================================= ===========
 
 4.4 SRAMs
@@ -412,46 +411,47 @@ timing and power.
 The flat timing check times both levels together, with every partition
 instance on the partition's netlist and the parasitics of its sign-off run,
 and the top on its own, at SS and FF with 5% OCV. The following table gives
-its figures in run 023, the release run of release 1.1, in ps. They equal
-those of run 021, release 1.0.
+its figures in run 024, in ps.
 
 =========== ========= ======= ======= ============ ============ ===========
 Mode        Corner    Setup   Hold    Tap spread   Insertion    Flat skew
 =========== ========= ======= ======= ============ ============ ===========
-func        SS        +30.4   +25.1   3.1          530.7        37.2
-func        FF        +272.7  +9.7    3.5          330.8        52.4
-shift       SS        +964.8  +25.1   n/a          530.7        44.3
-shift       FF        +981.1  +9.7    n/a          330.8        45.2
+func        SS        +27.9   +26.7   11.9         523.9        65.6
+func        FF        +261.6  +12.0   10.4         324.5        64.3
+shift       SS        +961.6  +26.7   n/a          545.1        56.2
+shift       FF        +980.0  +12.0   n/a          324.5        24.4
 =========== ========= ======= ======= ============ ============ ===========
 
 Insertion and flat skew are those of ``clk`` (``scan_clk`` in shift mode).
-``axi_clk`` has an insertion of 509.1 ps at SS and 282.8 ps at FF and a flat
-skew of 10.4 ps and 4.5 ps. The limits are 20 ps of tap spread, 600 ps of
+``axi_clk`` has an insertion of 487.5 ps at SS and 273.7 ps at FF and a flat
+skew of 27.0 ps and 15.3 ps. The limits are 20 ps of tap spread, 600 ps of
 insertion for ``clk``, 700 ps for ``axi_clk`` and 100 ps of flat skew. The
 boundary slack of each partition placement is given in the Hati-SVT
 specification, section 11, and in ``placements.txt``.
 
 The idle-power check runs the workload on the routed netlists of both
-levels and reads power at TT from the activity of two windows, one symbol
-at the full rate and the idle window after traffic stops. The following
-table gives its figures in run 023, in mW. Against run 021 the workload's
-total rose from 78.343 to 78.367 mW and the idle total from 4.865 to
-4.866 mW, with the new cells of the partition.
+levels and reads power at SS, 0.63 V and 100 C, the corner of the targets,
+from the activity of two windows, one symbol at the full rate and the idle
+window after traffic stops. The following table gives its figures in run
+024, in mW.
 
 =================== ========== ==========
 Figure              Workload   Idle
 =================== ========== ==========
-total               78.367     4.866
+total               71.007     10.223
 SRAMs               21.255     3.094
-standard cells      57.112     1.772
-clock network       10.097     0.526
+standard cells      49.753     7.129
+clock network       7.902      0.543
+cell leakage        5.624      6.598
 =================== ========== ==========
 
-Idle standard-cell power is 3.10% of that of the workload, against the
-limit of 15%. The windows run from 12,630 to 24,644 ns and from 24,744 to
-27,744 ns of the workload run, and 99.8% of the pins are annotated in
-each. The SRAMs' power is the estimate of their views and is left out of
-the ratio.
+Idle standard-cell power is 14.33% of that of the workload, against the
+limit of 15%. Leakage is 92.5% of the idle standard-cell power and 11.3%
+of the workload's, so the margin rests on the leakage of the kit's SS
+libraries at 100 C. The windows run from 12,630 to 24,644 ns and from
+24,744 to 27,744 ns of the workload run, and 99.8% of the pins are
+annotated in each. The SRAMs' power is the estimate of their typical views
+and is left out of the ratio.
 
 6 Known limitations
 ===================
@@ -485,9 +485,10 @@ macros stay within these estimates.
 
 The DRC of the merged top GDS is judged on windows of the die. Each run of
 the check takes 416 of the die's 2,079 windows, and the partition's check
-takes 42 of its 210. Seventeen draws of the top, the default draw of the
-release sign-off and seeds 2 to 17 (runs 019 to 021), together judged
-1,877 distinct windows (90.3%) with no violation. The other 202 windows
-were not judged. In every window, the markers of 15 rules that the kit's
-stock blocks also break are not judged. They are led by the AUX via rules of M3 to M8, ``M1.S.2`` and
-``LIG.S.4-5``.
+takes 42 of its 210. On the layouts of run 024 the top's DRC judged its
+default draw, and sixteen draws of the partition (the default and seeds 2
+to 16) together judged 148 of its 210 windows with no violation. The other
+windows were not judged. In every window, the markers of the rules that
+the kit's stock blocks also break are not judged (15 rules at the top and
+9 in the partition). They are led by the AUX via rules of M3 to M8,
+``M1.S.2`` and ``LIG.S.4-5``.

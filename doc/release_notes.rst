@@ -6,7 +6,55 @@
 Hati-SVT release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 mends two faults of the RTL and three of the flow, and lays
+both levels out again from the mended RTL. The following table lists the
+changes.
+
+=============================== ====================================================
+Item                            Change
+=============================== ====================================================
+Core-domain reads in a reset    counters, FLUSH and unlisted addresses read zero
+                                during a core reset, and STATUS alone reads 0x2
+                                (``svt_axi_regs``)
+Flush at the pair decision      both slots sample their entry-valid bits in the
+                                cycle of the pair decision, so a flush of slot
+                                b's station in that cycle leaves its estimate in
+                                slot a's error and marks slot b (``part_store``)
+Hand-off constraints            one file a mode and corner, with the budgets from
+                                the clock arrival at that corner, and a check that
+                                compares setup and hold at SS, TT and FF
+Build                           the partition is laid out from ``rtl/``, and no
+                                step reads the repository's history
+Idle power                      measured at SS, 0.63 V and 100 C, with the
+                                leakage share of each window
+Testbench                       ``reset_core`` reads every core-domain address in
+                                a core reset, and ``flush`` meets the pair decision
+Layout                          both levels laid out anew, with the top's last ECO
+                                stages keeping near-critical nets out of the shift
+                                hold repair and repairing the slew of the test nets
+=============================== ====================================================
+
+The ECO of release 1.1 is no longer part of the build. Its scripts
+(``flow/eco.mk``, ``flow/svt_part/eco.tcl`` and its hooks) stay in the
+repository and run at commit ``b74a27e``. The interface and the
+specification also state cases that were open before, without a change of
+behaviour.
+
+Run 024 laid out both levels and signed them off. The partition gave
+SIGNOFF PASS under the release bars (30 checks), with setup +35.2 ps at SS,
+hold +12.0 ps and 18.93 mW on the workload. The top gave SIGNOFF PASS (30 checks) in a
+whole run that wrote its figures to the record, with setup +48.9 ps,
+hold +12.2 ps, 1.21% of IR drop and 157.35 mW; no run of the top under
+the release bars was made. Idle standard-cell
+power, now read at SS, 0.63 V and 100 C, is 14.33% of the workload's,
+against the limit of 15%, where release 1.1 read 3.10% at TT. The record
+of run 024 gives the layout fixes, the verdict lines and the checksums of
+the hand-off set.
+
+2 Release 1.1
 =============
 
 Release 1.1 bounds each group of the partition at 16 tones in the partition
@@ -52,11 +100,11 @@ each), the rebuilt layouts of release 1.0 matched their signed checksums,
 and every own check passed. Its ``make handoff`` failed on a Makefile rule
 that was read before the folder it names was set. After the fix (commit
 ``710b1a1``) the hand-off set was gathered and checked in the same build
-folder. A whole ``make signoff`` from a fresh clone of the fixed commit is
-still to run. The record of run 023 names the delivered files that differ
+folder. A whole ``make signoff`` from a fresh clone of the fixed commit was
+not run for release 1.1. The record of run 023 names the delivered files that differ
 from release 1.0 and gives their checksums.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is the hardened block ``hati_svt`` in ASAP7 at 1.0 GHz, built
@@ -81,7 +129,7 @@ Specification and notes         ``doc/``
 Run records                     ``runs/``
 =============================== ====================================================
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
 Run 021 signed the release off. ``make signoff SIGNOFF_ARGS=--release``
@@ -98,20 +146,18 @@ changed the testbench's ``random`` case, and run 021 follows the addition
 of the H-tree scripts, the port budgets and the check figures to the
 hand-off set.
 
-3 Limitations
+4 Limitations
 =============
 
 The integration notes (Hati-SVT integration notes, section 6) give the
 known limitations: a group that straddles a resource-unit edge updates only
-its first station pair, the SRAM views are estimates, and the DRC of the
-merged top was judged on 1,877 of its 2,079 windows by seventeen draws
-(runs 019 to 021) on release 1.0. In release 1.1 the partition's own DRC
-judged 151 of its 210 windows, every window of the ECO's area among them,
-over sixteen draws (run 022), and the top's DRC ran on its default draw of
-416 windows (run 023). The README lists the limitations that release 1.1
-adds.
+its first station pair, the SRAM views are estimates, and the DRC is judged
+on sampled windows. On the layouts of release 1.2 the top's DRC was judged
+on its default draw of 416 of 2,079 windows, and the partition's on
+148 of its 210 windows over sixteen draws (run 024). The
+README lists the other limitations.
 
-4 Next release
+5 Next release
 ==============
 
 The following items could be taken up next:

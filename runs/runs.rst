@@ -44,4 +44,7 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 022 svt_part   199f4b5   ECO        +0.031  0        +0.010  0        0     19,194    022_partition_eco
 023 svt_part   199f4b5   sign-off   +0.031  0        +0.010  0        0     19,194    023_release_1_1
 023 hati_svt   199f4b5   sign-off   +0.052  0        +0.010  0        0     201,680   023_release_1_1
+024 svt_part   9f8d6a3   sign-off   +0.035  0        +0.012  0        0     19,194    024_release_1_2
+024 hati_svt   b9c6041   stopped    +0.026  0        +0.012  0        2     201,680   024_release_1_2
+024 hati_svt   a36af22   sign-off   +0.049  0        +0.012  0        0     201,680   024_release_1_2
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
