@@ -203,7 +203,7 @@ L9   ``svt_part`` alone accepted a group of more than 16    medium   Specificati
      6.4). The partition testbench fails on the 1.0 RTL
      with 6 aborts where 22 are due and 73 of 149
      vectors wrong.
-L10  Counters, FLUSH and unlisted addresses read 0x2       medium   Only STATUS takes its reset word in the read      ``reset_core`` run: 12 reads during a core reset
+L10  Counters, FLUSH and unlisted addresses read 0x2        medium   Only STATUS takes its reset word in the read      ``reset_core`` run: 12 reads during a core reset
      instead of zero during a core reset.                            copy; every other core-domain address reads zero  (fails on the 1.1 RTL), run 024
                                                                      (``svt_axi_regs``).
 L11  A flush of slot b's station that reached a partition   medium   Both slots sample their entry-valid bits in the   ``flush`` run: flushes at the pair decision and

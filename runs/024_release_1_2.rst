@@ -206,6 +206,58 @@ At the top the same mistake reads hold -64.4 ps where +12.2 ps was signed.
 and ``make check-handoff-sdc`` passed all 24 comparisons (two levels, two
 modes, three corners, setup and hold), each within 0.1 ps.
 
+The set was gathered again at commit ``64745cb``, which its ``COMMIT``
+files name, with nothing built anew, and checked again with the same
+result. Its checksums, as ``SHA256SUMS`` gives them, are listed in the
+following table (first 16 hex digits).
+
+========== ============================ ==================
+Level      File                         SHA-256
+========== ============================ ==================
+svt_part   COMMIT                       7df7541430f04170
+svt_part   svt_part.gds                 27e71f166b844e22
+svt_part   svt_part.lef                 345244f059f05a5c
+svt_part   svt_part.v                   4ce8c68be38289f9
+svt_part   svt_part_fast.lib            7288b9730fd121cf
+svt_part   svt_part_fast.spef           55bbecbda26afd68
+svt_part   svt_part_func_fast.sdc       3c4424ac8244d83b
+svt_part   svt_part_func_slow.sdc       7f564b3335b71eb7
+svt_part   svt_part_func_typical.sdc    ecfee36537254852
+svt_part   svt_part_shift_fast.sdc      2275b89b8ccfe869
+svt_part   svt_part_shift_slow.sdc      ebc08c7d28f3e780
+svt_part   svt_part_shift_typical.sdc   89707ba9057810f6
+svt_part   svt_part_slow.lib            917091f31ec6f8cd
+svt_part   svt_part_slow.spef           55bbecbda26afd68
+svt_part   svt_part_top.lef             eb786dfdf5eed11d
+svt_part   svt_part_typical.lib         5345f82428d24959
+svt_part   svt_part_typical.spef        55bbecbda26afd68
+hati_svt   COMMIT                       7df7541430f04170
+hati_svt   flat_timing.txt              a7fa800f54600182
+hati_svt   hati_svt.gds                 0738609616cc943f
+hati_svt   hati_svt.lef                 1bf3135c61aeff73
+hati_svt   hati_svt.v                   54233a0301426bb9
+hati_svt   hati_svt_fast.lib            d1a8fb9088c0d7e3
+hati_svt   hati_svt_fast.spef           814fcfaa4ac7a0cc
+hati_svt   hati_svt_func_fast.sdc       b298dcff34aca2ee
+hati_svt   hati_svt_func_slow.sdc       707a1e0fa72d4381
+hati_svt   hati_svt_func_typical.sdc    930f4770cdcbf0ff
+hati_svt   hati_svt_shift_fast.sdc      721363c5bdb546f5
+hati_svt   hati_svt_shift_slow.sdc      737d2fe02480a92d
+hati_svt   hati_svt_shift_typical.sdc   c1a39fb981a4d612
+hati_svt   hati_svt_slow.lib            f024dc46c0cd2819
+hati_svt   hati_svt_slow.spef           814fcfaa4ac7a0cc
+hati_svt   hati_svt_typical.lib         ce449442b6c69d0c
+hati_svt   hati_svt_typical.spef        814fcfaa4ac7a0cc
+hati_svt   htree.tcl                    c2f7fc105460c079
+hati_svt   idle_power.txt               92e076bf3ac25efc
+hati_svt   integration.rst              008d61391a2afc05
+hati_svt   placements.txt               867f6a17b7715948
+hati_svt   port_budgets.rst             b475c6637cae428b
+hati_svt   tap_arrival_fast.txt         fa8ce0b768914603
+hati_svt   tap_arrival_slow.txt         e4c0e306de22cd87
+hati_svt   tap_report.tcl               472e062ce48818d0
+========== ============================ ==================
+
 7 Not run or open
 =================
 
