@@ -271,6 +271,7 @@ hati_svt   tap_report.tcl               472e062ce48818d0
   had to be written first.
 * The top's DRC judged its default draw alone on these layouts.
 * ``.ci/run`` passed with an empty ``HOME`` on commit ``b9c6041`` (24
-  minutes on 3 cores, beside the sign-off runs). The later commits change
-  the top's layout flow, documents and records, which CI does not run.
+  minutes on 3 cores, beside the sign-off runs) and on commit ``7b332f1``
+  (15 minutes on 8 cores). The commit that adds this line changes this
+  record alone.
 * Mutant 21 of the group logic draw of run 022 stays open.
