@@ -43,16 +43,18 @@ repository and run at commit ``b74a27e``. The interface and the
 specification also state cases that were open before, without a change of
 behaviour.
 
-Run 024 laid out both levels and signed them off. The partition gave
-SIGNOFF PASS under the release bars (30 checks), with setup +35.2 ps at SS,
-hold +12.0 ps and 18.93 mW on the workload. The top gave SIGNOFF PASS (30 checks) in a
-whole run that wrote its figures to the record, with setup +48.9 ps,
-hold +12.2 ps, 1.21% of IR drop and 157.35 mW; no run of the top under
-the release bars was made. Idle standard-cell
-power, now read at SS, 0.63 V and 100 C, is 14.33% of the workload's,
-against the limit of 15%, where release 1.1 read 3.10% at TT. The record
-of run 024 gives the layout fixes, the verdict lines and the checksums of
-the hand-off set.
+Run 024 laid out both levels; its record gives the layout fixes. Run 025
+ran ``make signoff SIGNOFF_ARGS=--release`` once, in a fresh clone of
+commit ``b170d1a`` with an empty build folder. Its netlists, abstracts
+and timing views equal run 024's byte for byte. Both levels gave SIGNOFF PASS under the release bars (30 checks
+for the partition, 31 for the top), every own check that it runs passed,
+and the hand-off set was gathered and checked at SS, TT and FF. The
+partition has setup +35.2 ps at SS, hold +12.0 ps and 18.93 mW on the
+workload; the top has setup +48.9 ps, hold +12.2 ps, 1.21% of IR drop and
+157.35 mW. Idle standard-cell power, now read at SS, 0.63 V and 100 C, is
+14.33% of the workload's, against the limit of 15%, where release 1.1 read
+3.10% at TT. The record of run 025 gives the verdict lines and the
+checksums of the hand-off set.
 
 2 Release 1.1
 =============
