@@ -660,7 +660,10 @@ axi              every register, byte strobes, unmapped addresses and the
 reset_core       core reset alone in mid-traffic, a tone in the first cycle after;
                  every counter, FLUSH and four unlisted addresses read during
                  a core reset of 120 cycles, then STATUS, CTRL, MU and the
-                 calibration table in a second one
+                 calibration table in a second one; a vector taken at the
+                 precoder port at the last edge before the core reset reaches
+                 the egress, and one edge before and after it, each followed
+                 by reading every counter
 reset_axi        AXI reset alone in mid-traffic, an access in the first cycle after
 reset_both       both resets at the minimum length, with each pin first and at
                  each phase of ``axi_clk``, from a random start state
@@ -692,6 +695,11 @@ by the round robin alone. ``make check-merge-bound`` also runs the random
 case on a copy of the RTL whose round robin leaves its pointer unchanged
 when column 3 is taken, so that column 3 keeps the port while it has vectors
 ready. That copy must fail the total bound and no other check.
+
+The sign-off's fault list also plants a copy whose egress keeps its
+``vector_sent`` event register through a core reset, so that a vector taken
+at the last edge before the reset reaches the egress is counted after it.
+The reset_core run must fail on that copy, on its read of VECTORS.
 
 The clock gates and the refresh's normalizer are also watched from inside.
 ``make check-monitors`` binds monitors into the RTL and runs the workload,

@@ -144,14 +144,21 @@ class Case:
         if self.segment_number > 255:
             raise ValueError("too many segments")
 
-    def reset(self, core, axi, low=0, delay=0, axi_first=False, reads=()):
+    def reset(self, core, axi, low=0, delay=0, axi_first=False, reads=(), vector_edge=None):
         """A reset of either domain or both. The addresses in reads are read
-        one at a time while the pin of a core reset alone is still low."""
+        one at a time while the pin of a core reset alone is still low. With
+        vector_edge, the testbench holds pre_ready low until a vector waits
+        at the precoder port and takes it at that edge of a core reset
+        alone, counted from the first edge that sees the pin low."""
         if reads and (not core or axi):
             raise ValueError("reads in reset need a core reset alone")
+        if vector_edge is not None and (not core or axi or reads or not 1 <= vector_edge <= 8):
+            raise ValueError(f"vector at edge {vector_edge} of a reset needs a core reset alone")
         self.model.reset(core, axi)
         payload = int(core) | (int(axi) << 1) | ((delay & 0xFF) << 8) | (int(axi_first) << 16)
         payload |= int(bool(reads)) << 17
+        if vector_edge is not None:
+            payload |= (1 << 18) | (vector_edge << 20)
         self.emit(OP_RESET, low, payload)
         self.model.core_held = True
         for address in reads:
@@ -1213,7 +1220,27 @@ def case_reset_core():
 
     # Reads inside a long core reset, with every counter nonzero beforehand
     reads_in_core_reset(case, traffic)
+
+    # Vectors taken at the edges around the core reset's arrival
+    vector_at_core_reset(case, traffic)
     return case
+
+
+# The top's core units take a core reset at the seventh edge that sees the
+# pin low, edge 6 counted from 0. A vector taken at edge 5 is the last one
+# that the egress reports to the counters before the reset, and its event
+# register must be cleared by the reset like every other register, so that
+# VECTORS reads zero afterwards. Edges 4 and 6 are taken too, in case the
+# reset arrives one edge earlier or later than the plan says.
+RESET_VECTOR_EDGES = (4, 5, 6)
+
+
+def vector_at_core_reset(case, traffic):
+    for edge in RESET_VECTOR_EDGES:
+        traffic.group(52, 3, 6, segment=2)
+        case.reset(core=True, axi=False, vector_edge=edge)
+        case.segment()
+        case.check_counters()
 
 
 # Registers read while the core is held in reset. The counters, FLUSH and

@@ -60,6 +60,15 @@ module hati_svt_tb;
   // falls, well after the reset has reached the AXI domain's copy of it
   localparam int READS_IN_RESET_FROM = 20;
 
+  // A core reset with bit 18 of its payload holds pre_ready low until a
+  // vector waits at the precoder port, and opens it for the one edge that
+  // bits 23:20 name, counted from the first edge that sees the pin low.
+  // The top's core units take their reset at edge 6: five synchronizer
+  // stages and the reset pipe, whose two stages assert together. A vector
+  // taken at edge 5 is the last event the egress reports before it.
+  localparam int RESET_VECTOR_EDGE_MIN = 1;
+  localparam int RESET_VECTOR_EDGE_MAX = 8;
+
   // A timed write is presented this many clk edges before its AW/W
   // handshake, and the first of its tones this many before its transfer, as
   // an idle block takes them. Each timed write checks the edges it got.
@@ -225,6 +234,9 @@ module hati_svt_tb;
   // precoder pattern
   int           ready_percent;
   longint       ready_hold_until;
+  bit           ready_closed;
+  longint       ready_open_edge;
+  longint       last_pre_handshake;
   logic [31:0]  ready_state;
   logic [31:0]  axi_state;
 
@@ -447,7 +459,9 @@ module hati_svt_tb;
     @(posedge clk);
     forever begin
       at_drive();
-      if (ready_forced) begin
+      if (ready_closed) begin
+        pre_ready = (cycle + 1 == ready_open_edge);
+      end else if (ready_forced) begin
         pre_ready = (cycle % BACKPRESSURE_PERIOD) >= BACKPRESSURE_STALL;
       end else if (cycle < ready_hold_until) begin
         pre_ready = 1'b0;
@@ -582,6 +596,8 @@ module hati_svt_tb;
         fail($sformatf("pre_valid or pre_data changed before pre_ready: held %s, now valid %b %s",
                        vector_text(held_data), smp_pre_valid, vector_text(smp_pre_data)));
       end
+      if (smp_pre_valid === 1'b1 && smp_pre_ready === 1'b1)
+        last_pre_handshake = cycle;
       if (cycle >= first_core_fall + CORE_CLOSED_FROM && smp_pre_valid === 1'b1 && smp_pre_ready === 1'b1)
         take_vector(smp_pre_data, cycle);
       held      = smp_pre_valid === 1'b1 && smp_pre_ready !== 1'b1;
@@ -1023,6 +1039,37 @@ module hati_svt_tb;
              cycle, reads, first_accepted - core_fall, last_accepted - core_fall);
   endtask
 
+  // A core reset alone with a vector taken at the precoder port at one
+  // chosen edge of it. The reads that follow in the case check that the
+  // reset cleared the event of that vector.
+  task automatic reset_at_vector(input int low, input int vector_edge);
+    int waited;
+    if (vector_edge < RESET_VECTOR_EDGE_MIN || vector_edge > RESET_VECTOR_EDGE_MAX)
+      fatal($sformatf("vector at edge %0d of a core reset, edges %0d to %0d allowed", vector_edge,
+                      RESET_VECTOR_EDGE_MIN, RESET_VECTOR_EDGE_MAX));
+    ready_open_edge = NEVER;
+    ready_closed    = 1'b1;
+    repeat (2) at_drive();
+    waited = 0;
+    while (!(smp_cycle == cycle - 1 && smp_pre_valid === 1'b1 && smp_pre_ready === 1'b0)) begin
+      at_drive();
+      waited++;
+      if (waited > READY_LIMIT_CYCLES)
+        fatal($sformatf("no vector waited at the precoder port within %0d cycles", READY_LIMIT_CYCLES));
+    end
+    last_pre_handshake = -1;
+    ready_open_edge    = cycle + 1 + vector_edge;
+    drive_pins(1'b1, 1'b0, low, 0, 1'b0);
+    wait_until(ready_open_edge + 1);
+    if (last_pre_handshake != ready_open_edge)
+      fail($sformatf("vector due at the precoder port at edge %0d of the core reset (edge %0d), last taken at edge %0d",
+                     vector_edge, ready_open_edge, last_pre_handshake));
+    else
+      $display("cycle %0d: vector taken at edge %0d of a core reset", cycle, vector_edge);
+    recover(1'b1, 1'b0);
+    ready_closed = 1'b0;
+  endtask
+
   task automatic apply_reset(input logic [167:0] payload, input int low_arg);
     bit     core;
     bit     axi;
@@ -1031,6 +1078,12 @@ module hati_svt_tb;
     core = payload[0];
     axi  = payload[1];
     low  = (low_arg == 0) ? RESET_MIN_CYCLES : low_arg;
+    if (payload[18]) begin
+      if (!core || axi || payload[17])
+        fatal("a vector at a reset edge needs a core reset alone, with no reads in it");
+      reset_at_vector(low, int'(payload[23:20]));
+      return;
+    end
     if (payload[17]) begin
       if (!core || axi)
         fatal("reads in reset need a core reset alone");
@@ -1658,6 +1711,9 @@ module hati_svt_tb;
     smp_cycle          = -1;
     ready_percent      = 0;
     ready_hold_until   = 0;
+    ready_closed       = 1'b0;
+    ready_open_edge    = NEVER;
+    last_pre_handshake = -1;
     ready_state        = 32'h1;
     axi_state          = 32'h2545_f491;
     symbol             = -1;
