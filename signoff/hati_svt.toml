@@ -997,3 +997,12 @@ name    = "gates_stuck_open"
 build   = "python3 tests/faults/gates_stuck_open.py"
 command = "make check-monitors"
 says    = "cycles after traffic stopped"
+
+# A register that keeps its value through a core reset: the egress's
+# vector_sent pulse, held over the reset, reaches the VECTORS counter after
+# it. The testbench's reset_core run takes a vector at the last edge before
+# the reset reaches the egress and reads VECTORS after the reset.
+[[fault]]
+name  = "egress_vector_sent_unreset"
+patch = "tests/faults/egress_vector_sent_unreset.patch"
+fails = "bench:run/test=reset_core"
