@@ -56,6 +56,17 @@ workload; the top has setup +48.9 ps, hold +12.2 ps, 1.21% of IR drop and
 3.10% at TT. The record of run 025 gives the verdict lines and the
 checksums of the hand-off set.
 
+After the release, the testbench's ``reset_core`` run gained three core
+resets that each take a vector at the precoder port at one edge around the
+reset's arrival, followed by reads of every counter, and the sign-off's
+fault list a copy of the RTL whose egress keeps its ``vector_sent``
+register through a core reset, which that run fails. No RTL, constraint or
+flow file changed. Run 026 ran ``make signoff SIGNOFF_ARGS=--release`` in
+a fresh clone of commit ``8d1641e``: both levels gave SIGNOFF PASS with
+the layouts and figures of run 025, and every own check passed. The same
+fault on nine other event registers of the top still passes every run;
+the README lists them.
+
 2 Release 1.1
 =============
 
@@ -175,3 +186,6 @@ The following items could be taken up next:
   top's netlist as a whole
 * the strip tone link proved with the partitions' hookup and the reset
   edges, beyond the zero-delay model of run 019
+* tests that put each of the other event pulses (tones, drops, groups,
+  conflicts, aborts, floors) on the edges around a core reset's arrival,
+  as ``reset_core`` does for vectors

@@ -49,4 +49,6 @@ Run Level      Commit    Stage      WNS     TNS      Hold    Overflow DRC   Area
 024 hati_svt   a36af22   sign-off   +0.049  0        +0.012  0        0     201,680   024_release_1_2
 025 svt_part   b170d1a   sign-off   +0.035  0        +0.012  0        0     19,194    025_release_1_2_clean
 025 hati_svt   b170d1a   sign-off   +0.049  0        +0.012  0        0     201,680   025_release_1_2_clean
+026 svt_part   8d1641e   sign-off   +0.035  0        +0.012  0        0     19,194    026_vector_reset_test
+026 hati_svt   8d1641e   sign-off   +0.049  0        +0.012  0        0     201,680   026_vector_reset_test
 === ========== ========= ========== ======= ======== ======= ======== ===== ========= ==========================
